@@ -22,6 +22,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en_i]
 }
 
+# test mode
+# test_mode_i only holds the column selects low and is held at 0 by the top in functional operation.
+# Left free it would time a path from its input budget straight through to the select outputs' budget.
+set_case_analysis 0 [get_ports test_mode_i]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
@@ -56,8 +61,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # scan ports
 # they are static in functional operation, but scan_in_i and scan_en_i reach the scan flops and
-# clock gates, so they keep a budget and a hold check like any other port. test_mode_i reaches
-# nothing inside the partition and is only carried along.
+# clock gates, so they keep a budget and a hold check like any other port
 set scan_inputs [get_ports {scan_in_i[*] scan_en_i test_mode_i}]
 set_input_delay {*}$outside -max 3.4 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs

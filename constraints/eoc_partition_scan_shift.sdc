@@ -19,6 +19,8 @@ set_max_capacitance 0.3 [current_design]
 set_case_analysis 1 [get_ports scan_en_i]
 # the tester holds the reset inactive while the chains shift, and the functional mode times it
 set_case_analysis 1 [get_ports rst_n]
+# test mode holds the column selects low while the chains shift
+set_case_analysis 1 [get_ports test_mode_i]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]

@@ -59,8 +59,10 @@ Modes and test controls
 -----------------------
 
 In functional operation ``scan_en_i`` and ``test_mode_i`` are low. In shift mode both are held at 1 by case
-analysis, and both clocks run at 50 ns. The partition does not use ``test_mode_i``, so its files hold only
-``scan_en_i`` and give ``test_mode_i`` an ordinary port delay. The tester also holds ``rst_n`` and ``presetn`` inactive while the chains
+analysis, and both clocks run at 50 ns. In the partition ``test_mode_i`` only holds the column selects low, so
+both partition files hold it by case analysis (0 in functional mode, 1 in shift mode) in the flow as well. Left
+free, it would time a path from its 3.4 ns input budget through to the 3.6 ns select output budget, which no
+functional operation has. The tester also holds ``rst_n`` and ``presetn`` inactive while the chains
 shift, so both are held at 1 in that mode (``rst_n`` alone at the partition). The resets are timed in functional
 mode only.
 
@@ -273,7 +275,10 @@ Each exception is written with its reason right above it.
    * - ``set_case_analysis 0`` on ``scan_en_i`` (and ``test_mode_i`` at the top), only with ``SIGNOFF_MODE`` set
      - functional, both levels
      - functional operation, with the controls left free in the flow
-   * - ``set_case_analysis 1`` on ``scan_en_i`` (and ``test_mode_i`` at the top)
+   * - ``set_case_analysis 0`` on ``test_mode_i``, always
+     - partition, functional
+     - ``test_mode_i`` only forces the column selects low and is 0 in functional operation
+   * - ``set_case_analysis 1`` on ``scan_en_i`` and ``test_mode_i``
      - shift, both levels
      - the chains shift with the reset synchronizers bypassed
    * - ``set_case_analysis 1`` on ``rst_n`` (and ``presetn`` at the top)

@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements, before design work began, by reviewers who had no part
 in it and who received only the requirements and the plan. Each finding was worked through a concrete
 case, and the plan was fixed as the table states. A run marked planned does not exist yet, and the row
-stays open until it has passed.
+stays open until it has passed. DR-19 to DR-21 came from a later review of the plan and were each worked
+through a directed test on the design as built before anything was changed.
 
 .. list-table::
    :header-rows: 1
@@ -170,14 +171,55 @@ design and who received only the requirements, the plan and the interface specif
      - An APB reset within the setup window of the clk edge that copies the configuration could leave a
        mix of old and reset bits in the shadow registers.
      - medium
-     - The copy goes to a staging register and is committed one clk edge later only while the APB side is
-       still out of reset, so a capture that a reset may have damaged is never applied (Configuration
-       reload). A reset landing exactly on the commit edge remains the general limit of cancelling by an
-       asynchronous reset.
-     - ``+test=config_reset``
+     - First fixed with a staging register committed one clk edge later unless the APB reset cancelled it.
+       That cancel reached a clock gate enable asynchronously, so DR-20 replaced the scheme with transfer
+       registers that no reset changes (Configuration reload).
+     - ``+test=config_reset``, ``tb/reset_injection.sh``
    * - DR-18
      - The interface specification referred to a timing constraints section that it did not contain, so
        the partition budgets could not be checked from it.
      - low
      - The budgets are derived in the Timing constraints document, which the interface now names.
      - ``signoff run --early`` on both levels in CI
+   * - DR-19
+     - Every flop is a scan flop, the select registers too. A random shift pattern raises about 25 of a
+       partition's 50 ``col_select_o`` bits in every shift cycle, and columns with different pixel data
+       then drive the shared bus lines against each other for the whole scan test. Neither the scan
+       simulation nor timing nor DRC contains the matrix.
+     - high
+     - Every select is forced low while ``test_mode_i`` is high, by a gate between the select register and
+       the port buffer (Scan and clock gating). In functional operation ``test_mode_i`` is 0, and the
+       partition's constraints hold it by case analysis.
+     - ``+test=registers`` (test-mode section: selects low in every cycle with columns firing; the RTL
+       before the fix had selects high in 1,175 of 2,400 cycles, up to 123 at once);
+       ``scripts/scan_shift.py`` checks every select in every shift cycle of every chain (the netlist
+       before the fix had selects high in 1,031 cycles)
+   * - DR-20
+     - An APB reset falls just before the clk edge that loads the shadow configuration, and the source
+       bits change at different times, so a length nobody wrote could be loaded. In the design as built
+       the capture was cancelled by the asynchronous clear of the commit flag, but that clear reached the
+       shadow bank's clock-gate enable at any time, and a gate cut short at the edge could load part of
+       the bank. The same hazard was raised for counter snapshots when ``rst_n`` falls during a copy.
+     - medium
+     - The configuration crosses from APB-side transfer registers without reset, loaded only in the cycle
+       a load starts and held until the handshake has ended, so the readout side copies stable data and
+       is reset by the readout reset alone (Configuration reload). The snapshot side needed no change,
+       because its holding registers ignore the readout reset and a copy that a readout reset cuts into is
+       never acknowledged.
+     - RTL assertion that the transfer registers load only while no request or acknowledge is up (seen
+       to fail with registers loading every pclk edge); ``tb/reset_injection.sh`` forces unknown and mixed
+       values onto the crossing inputs after 200 APB resets and 120 readout resets. That run passes on the
+       RTL before and after the fix, because zero-delay simulation cannot show a cut gate edge, so the
+       fix rests on the design argument.
+   * - DR-21
+     - A backlog of windows with one hit in each partition: a final concentrator that spent a cycle on each
+       block's end word would send 8 words in 9 cycles, and the workload figure, which counts only cycles
+       with data in the output buffer, would still read about 1.0.
+     - medium
+     - The count of 9 cycles does not hold for this design, because block end words are consumed in the
+       cycle the next block's hit is sent (DR-1), so such a window costs one cycle a word. The weakness of
+       the figure is real. A directed run keeps new windows arriving during the measurement and counts
+       every ready cycle while words of closed windows are owed (Testbench runs).
+     - ``+test=merge_stall`` (output-rate section: ``FIGURE backlog_words_per_cycle`` 1.0000; a final
+       concentrator copy one cycle late per block end gave 0.7471, one cycle late per window 0.9260,
+       and the workload figure read 1.0000 for both)

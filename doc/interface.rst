@@ -51,7 +51,8 @@ Ports of eoc_partition
 
 Every partition port is timed on ``clk``. The budget column names the row of Timing constraints that
 derives the partition's figure from the top's. Every output is a register output and is 0 while ``rst_n``
-is low.
+is low. ``col_select_o`` passes an AND gate with ``test_mode_i`` after its register (see `Integration
+notes`_).
 
 ==============================  =======  ======  =====  ==========================  ================  ==========================================================
 port                            dir      width   edge   budget                      driver or load    meaning
@@ -353,8 +354,8 @@ Where requests meet
      - the shadow registers take the reset values, and a complete reload starts after
        ``readout_in_reset`` falls
    * - APB reset during a configuration load
-     - the load is discarded and no part of it is applied, then the reset values are loaded after
-       ``presetn`` ends
+     - the load is either applied whole with the values written or discarded, never in part, and the
+       reset values are loaded after ``presetn`` ends
    * - readout reset during a snapshot
      - the snapshot is withdrawn, and the readable registers either keep their previous values or
        receive eight values taken at one edge before the reset
@@ -384,8 +385,15 @@ finished. The chip controller writes the configuration again after every APB res
 ``window_strobe_i`` must be synchronous to ``clk``. In functional mode ``scan_en_i`` and ``test_mode_i``
 are held at 0.
 
-The top's supply is fed from the pad ring side on the south edge on TopMetal2. The exact feed points are
-given by the flow, and the partitions are supplied through their TopMetal1 pins by the top's grid.
+While ``test_mode_i`` is 1, every bit of ``col_select_o`` is 0 whatever the select registers hold, so
+scan shift and capture never select a column and no two columns drive the shared bus lines at once.
+The readout output has no meaning in test mode.
+
+The top's supply is fed from the pad ring on the south edge. The pad ring is expected to bring one
+``VDD`` and one ``VSS`` supply pad pair every 500 um, joined to the southernmost TopMetal2 strap of each
+net at x = 250 + 500k um (k = 0 to 19), where the strap centre lines lie at y = 45.57 um (``VDD``) and
+y = 41.37 um (``VSS``). These 20 points a net are the sources of the top's IR drop analysis. The
+partitions are supplied through their TopMetal1 pins by the top's grid.
 
 The pin order files for the matrix (north) and serializer (south) neighbours are produced by the flow
 with the floorplan of each level, one line per pin with its name, edge, layer and x position in um.

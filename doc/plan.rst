@@ -391,9 +391,17 @@ no other cycle. The testbench prints these figures:
      - at least 1,004
    * - ``FIGURE out_words_per_cycle``
      - ``+test=workload``
-     - words transferred divided by the edges with ``ser_ready_i`` high, measured while the serializer
-       is ready at random 95% of the time after a stall; a gap of 16 or more ready edges without a
-       transfer counts as one edge, because the output buffer has run empty
+     - words transferred divided by the edges with ``ser_ready_i`` high at which a word waits in a
+       receive buffer, the final concentrator, the formatter or the output buffer (an owed chip header,
+       chip end word or trailer counts), measured while the serializer is ready at random 95% of the
+       time after a stall and through the drain that follows
+     - at least 0.98
+   * - ``FIGURE backlog_words_per_cycle``
+     - ``+test=output_rate``
+     - the same count with one hit word in each sub-matrix in every window of 8 cycles, over 1,250
+       windows with the serializer always ready after a backlog of 350 windows built with it stopped,
+       so that the output buffer runs empty within the measurement when the final concentrator is
+       slower than the output
      - at least 0.98
    * - ``FIGURE latency_cycles``
      - ``+test=latency``
@@ -402,15 +410,74 @@ no other cycle. The testbench prints these figures:
        each sub-matrix in turn, one hit in every sub-matrix and one hit in sub-matrix 3 alone
      - at most 20
 
+Testbench runs
+==============
+
+``tb/run.sh`` builds the testbench in Verilator and runs each of the following with its own stimulus.
+Every run checks the output stream, the port timing and the register accesses against the reference
+model, and ends with a drain and a counter snapshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+   * - ``+test=workload``
+     - random clusters, dense and masked noisy columns, and an output stall followed by a serializer
+       ready 95% of the time
+   * - ``+test=latency``
+     - single hits at the edges and the middle of the column range, for the latency figure
+   * - ``+test=backpressure``
+     - short serializer ready patterns, and a long stall that defers closes and counts overflows
+   * - ``+test=short_windows``
+     - window lengths below and near the minimum, strobes alone and with the timer
+   * - ``+test=masks``
+     - mask writes during traffic
+   * - ``+test=readout_reset``
+     - readout resets during traffic, with deep queues, and in 1 ns and 2 ns steps around snapshots
+   * - ``+test=config_reset``
+     - APB and readout resets at each delay after configuration writes, and in 1 ns steps around loads
+   * - ``+test=window_edges``
+     - hits around the close edge, and the select order and timing of the sweep
+   * - ``+test=apb_reset``
+     - APB resets during traffic, accesses during and right after them, and resets around snapshots
+   * - ``+test=registers``
+     - the whole address space, refused writes, register widths, back-to-back accesses and a snapshot
+       in test mode
+   * - ``+test=merge_stall``
+     - the window patterns of the merge models, with the first-level barrels kept full
+   * - ``+test=random``
+     - random configuration, traffic and serializer ready
+   * - ``+test=test_mode``
+     - fired columns with ``test_mode_i`` high, first with ``scan_en_i`` low and then high with random
+       patterns forced into the sweepers' select registers. ``col_select_o`` must stay 0 in every cycle,
+       and normal operation is checked after both resets
+   * - ``+test=output_rate``
+     - the backlog case of ``FIGURE backlog_words_per_cycle``
+
+Every configuration load in these runs is also checked for transfer registers that change between the
+request and the end of the handshake, at every edge of either clock.
+
+``tb/reset_injection.sh`` runs the top in Icarus Verilog, where a reset that cuts into a handshake is
+modelled by forcing the crossing's source bits to unknown, or to a mix of old and reset values that
+changes bit by bit, for 1 to 3 ns or one ``clk`` period after the reset falls. It sweeps an APB reset in
+1 ns steps across a configuration load and requires the shadow configuration to hold only the values
+before the write, the written values or, after ``presetn`` has risen, the reset values. It sweeps a
+readout reset in 1 ns steps across a snapshot and requires the counter reads that follow to return the
+previous copy or a complete copy of the counters at one ``clk`` edge.
+
+``scripts/scan_shift.py`` shifts a pattern through every chain of the placed netlist and also requires
+every bit of ``col_select_o`` to stay 0 in every shift cycle.
+
 Resets and configuration reload
 ===============================
 
 ``rst_n`` resets the readout domain (``clk``) and ``presetn`` the APB domain (``pclk``). Both assert
 asynchronously and are released through a two-stage ``reset_sync`` in the top. The synchronized readout
 reset is the partitions' ``rst_n``. A second ``reset_sync`` in the ``clk`` domain, asserted by either
-reset pin, clears the readout side of the configuration and snapshot handshakes, and a third, asserted
-by ``presetn`` alone, clears the counter holding register. In test mode every synchronizer passes its
-reset pin straight through.
+reset pin, clears the readout side of the snapshot handshake, and a third, asserted by ``presetn`` alone,
+clears the counter holding register. The readout side of the configuration handshake follows the
+readout reset alone. In test mode every synchronizer passes its reset pin straight through.
 
 A readout reset alone returns every readout register but the counter holding register (see below) to its
 reset value. The queued windows are discarded, the stamps start again from 0, the counters clear, the
@@ -422,27 +489,41 @@ specification), because otherwise the pixels of the discarded windows would come
 the reset.
 
 An APB reset alone returns the APB registers, the readable counter snapshots and the counter holding
-register to their reset values and discards a configuration load or a snapshot in progress. The readout
-domain keeps running with its shadow configuration.
+register to their reset values and discards a snapshot in progress. A configuration load in progress is
+either applied whole or not at all (see below). The readout domain keeps running with its shadow
+configuration.
 
 When either reset ends, the whole configuration (``CONTROL``, ``WINDOW_LENGTH`` and the 200 mask bits) is
 loaded again into the shadow registers, and configuration writes get PSLVERR until that load is done. A
-load runs as a four-phase request and acknowledge handshake. At the ``clk`` edge after it sees the
-request, the readout side captures the whole configuration into a staging register, and at the next
-edge it commits the staging register to the shadow registers and raises the acknowledge. A partial
-configuration is therefore never applied. The APB side keeps the source registers still until the
-acknowledge returns, because it refuses configuration writes while ``STATUS.load_busy`` is set. A
-readout reset seen at any time during a load owes another complete load, which starts only after
-``readout_in_reset`` has fallen. The APB side decides this from a copy of ``readout_in_reset``
-synchronized into ``pclk``, because the status rises asynchronously with the readout reset. The APB reset clears the readout side of the handshake asynchronously,
-so a load whose request falls before its acknowledge is discarded.
+load runs as a four-phase request and acknowledge handshake. It starts at the ``pclk`` edge that
+completes a configuration write, or at the edge at which an owed reload may begin. At the next edge the
+APB side copies the whole configuration into the transfer registers, and one edge later it raises the
+request. At the ``clk`` edge after it sees the request, the readout side copies the transfer registers
+into the shadow registers and raises the acknowledge. A partial configuration is therefore never
+applied. The transfer registers load at no other time, and a load starts only after the previous
+handshake has finished, so they hold still from before the request rises until the acknowledge has
+been seen low again. Configuration writes are refused while ``STATUS.load_busy`` is set, which covers
+the whole sequence. A readout reset seen at any time during a load owes another complete load, which
+starts only after ``readout_in_reset`` has fallen. The APB side decides this from a copy of
+``readout_in_reset`` synchronized into ``pclk``, because the status rises asynchronously with the
+readout reset.
 
-The APB reset also clears the source registers, along a path of its own that is not timed against the
-clear of the handshake. A capture taken just as ``presetn`` falls may therefore hold source bits that are
-being cleared. Such a capture is never committed, because the commit needs the readout side of the
-handshake to be still out of reset one ``clk`` cycle later, and the same ``presetn`` edge has cleared it
-by then. The staging register is cleared by the readout reset alone, so a commit never takes bits that
-the APB reset is clearing.
+An asynchronous clear that reaches the enable of a clock gate at an arbitrary time can let the bank
+behind it take part of its bits. The transfer registers therefore have no reset, and the readout side
+of the configuration handshake is not cleared by the APB reset, so that ``presetn`` never changes data
+that the readout side may be copying. The only flop that opens the transfer registers' gates is cleared
+by the APB reset, and an APB reset that arrives at the edge that loads them may leave them with part of
+their bits. The same reset then holds the request low at the next edge, so such a load is never
+requested. An APB reset after that edge leaves the transfer registers whole, and the readout side
+either takes a request that was already up, applying the written configuration, or never sees it. The
+reload after ``presetn`` ends then applies the reset values.
+
+A request that the APB reset clears can still reach the readout side through its synchronizer. The
+readout side has finished with it by the fourth ``clk`` edge after ``presetn`` falls (30 ns), and the
+APB side loads the transfer registers again at the sixth ``pclk`` edge after ``presetn`` rises at the
+earliest (125 ns), so the two never overlap at the functional clock periods. The transfer registers
+are the only flops without a reset. Nothing reads them before the first load after reset, because the
+readout side copies them only while a request is up.
 
 The readout reset state reaches ``pclk`` through a ``sync_2ff`` that the readout reset sets
 asynchronously, so that a reset shorter than a ``pclk`` cycle is still seen. Its output changes
@@ -455,9 +536,10 @@ A counter snapshot uses the same kind of handshake. The readout side copies all 
 edge into a holding register and raises the acknowledge one edge later, from flops that either reset
 clears. A copy that a readout reset cuts into is therefore never acknowledged. The APB side loads the
 eight readable registers at the edge at which it sees the acknowledge while its request is still set. The
-holding register is cleared by the APB reset alone. A readout reset withdraws the request, and after
-either reset the readout side copies again only once it has seen the request low, so the holding
-register stays still while the APB side may still see an acknowledge from before the reset.
+holding register is cleared by the APB reset alone, which holds the readable registers in reset at the
+same time. A readout reset withdraws the request, and after either reset the readout side copies again
+only once it has seen the request low, so the holding register stays still while the APB side may
+still see an acknowledge from before the reset.
 
 Clock-domain crossings
 ======================
@@ -468,8 +550,8 @@ signal                                from      to        scheme
 ``rst_n``                             pin       ``clk``   ``reset_sync``, asynchronous assertion, release
                                                           after two ``clk`` edges
 ``presetn``                           pin       ``pclk``  ``reset_sync``, the same on ``pclk``
-``rst_n`` and ``presetn`` combined    pins      ``clk``   ``reset_sync`` clearing the readout side of both
-                                                          handshakes
+``rst_n`` and ``presetn`` combined    pins      ``clk``   ``reset_sync`` clearing the readout side of the
+                                                          snapshot handshake
 ``presetn``                           pin       ``clk``   ``reset_sync`` clearing the counter holding
                                                           register
 synchronized readout reset            ``clk``   ``pclk``  ``sync_2ff`` set asynchronously by the readout
@@ -479,10 +561,11 @@ synchronized readout reset            ``clk``   ``pclk``  ``sync_2ff`` set async
                                                           because the input rises asynchronously
 configuration request                 ``pclk``  ``clk``   ``sync_2ff``, four-phase handshake
 configuration acknowledge             ``clk``   ``pclk``  ``sync_2ff``
-configuration data, 218 bits          ``pclk``  ``clk``   held still by the handshake, captured into a
-                                                          staging register at one edge after the
-                                                          synchronized request and committed at the next
-                                                          edge while the handshake is out of reset
+configuration data, 218 bits          ``pclk``  ``clk``   transfer registers without reset, loaded one
+                                                          edge before the request rises and held still
+                                                          by the handshake, copied into the shadow
+                                                          registers one edge after the synchronized
+                                                          request
 snapshot request                      ``pclk``  ``clk``   ``sync_2ff``, four-phase handshake
 snapshot acknowledge                  ``clk``   ``pclk``  ``sync_2ff``, raised one ``clk`` edge after the
                                                           copy
@@ -528,8 +611,13 @@ top        19       chain 4p+c is partition p's chain c, passed straight through
 
 Every register bank of 8 bits or more with a load enable is clocked through a ``clock_gate`` (the kit's
 ``sg13g2_slgcp_1``), whose test enable is driven by ``scan_en_i``. This covers the column queue entries,
-the barrel entries, the sparsifier output registers, the APB and shadow configuration registers and the
-counter holding and readable registers.
+the barrel entries, the sparsifier output registers, the APB, transfer and shadow configuration
+registers and the counter holding and readable registers.
+
+A partition's 50 columns share its 256 bus lines, and in normal operation at most one select is high.
+A scan pattern sets about half of the select flops at once, so each partition forces every
+``col_select_o`` bit to 0 while ``test_mode_i`` is 1, with an AND gate between the sweeper's select
+register and the port. In functional mode the gate passes the register unchanged.
 
 Cell list
 =========

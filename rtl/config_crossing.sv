@@ -5,7 +5,6 @@ module config_crossing
   input  logic apb_rst_n,
   input  logic clk,
   input  logic readout_rst_n,
-  input  logic load_rst_n,
   input  logic scan_en_i,
   input  logic start_i,
   input  logic readout_in_reset_i,
@@ -23,20 +22,21 @@ module config_crossing
   localparam logic [15:0] WINDOW_LENGTH_RESET = 16'd133;
 
   logic reload_q;
+  logic transfer_q;
+  logic transfer_loaded_q;
   logic request_q;
   logic acknowledge_sync;
   logic reload_start;
   logic readout_in_reset;
+  logic [1:0] control_transfer_q;
+  logic [15:0] length_transfer_q;
+  logic timing_transfer_clk;
 
   logic request_sync;
   logic acknowledge_q;
   logic capture;
-  logic commit_q;
-  logic [1:0] control_staging_q;
-  logic [15:0] length_staging_q;
   logic [1:0] control_shadow_q;
   logic [15:0] length_shadow_q;
-  logic timing_staging_clk;
   logic timing_clk;
 
   // apb side
@@ -60,7 +60,8 @@ module config_crossing
     .data_o(readout_in_reset)
   );
 
-  assign reload_start = reload_q && !readout_in_reset && !request_q && !acknowledge_sync;
+  assign reload_start = reload_q && !readout_in_reset && !transfer_q && !transfer_loaded_q && !request_q &&
+                        !acknowledge_sync;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -72,66 +73,69 @@ module config_crossing
     end
   end
 
+  // transfer sequence
+  // the transfer registers load one edge after the start, and the request rises one edge after
+  // the load. An apb reset that cuts into the load edge holds the request low, so a transfer
+  // register bank that took part of its bits is never requested.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
+      transfer_q <= 1'b0;
+      transfer_loaded_q <= 1'b0;
       request_q <= 1'b0;
-    end else if (start_i || reload_start) begin
-      request_q <= 1'b1;
-    end else if (acknowledge_sync) begin
-      request_q <= 1'b0;
+    end else begin
+      transfer_q <= start_i || reload_start;
+      transfer_loaded_q <= transfer_q;
+      if (transfer_loaded_q) begin
+        request_q <= 1'b1;
+      end else if (acknowledge_sync) begin
+        request_q <= 1'b0;
+      end
     end
   end
 
-  assign load_busy_o = reload_q || request_q || acknowledge_sync;
+  assign load_busy_o = reload_q || transfer_q || transfer_loaded_q || request_q || acknowledge_sync;
+
+  // transfer registers
+  // no reset, so that an apb reset never changes them under a capture. They are read only
+  // while a request is up, and every request follows a load.
+  clock_gate u_timing_transfer_gate (
+    .clk_i(pclk),
+    .enable_i(transfer_q),
+    .test_enable_i(scan_en_i),
+    .gated_clk_o(timing_transfer_clk)
+  );
+
+  always_ff @(posedge timing_transfer_clk) begin
+    control_transfer_q <= control_i;
+    length_transfer_q <= window_length_i;
+  end
 
   // readout side
-  // the source is captured into staging at the edge after the synchronized request and committed
-  // at the next edge only while commit_q is still set. An apb reset that corrupts the capture also
-  // clears commit_q through load_rst_n, and that clear is not timed against the source registers'
-  // but lands long before the commit edge a whole cycle later.
+  // reset by the readout reset alone. After an apb reset it may still take a request that was up,
+  // and it is done with it four clk edges later, long before the transfer registers load again.
   sync_2ff u_request_sync (
     .clk(clk),
-    .rst_n(load_rst_n),
+    .rst_n(readout_rst_n),
     .data_i(request_q),
     .data_o(request_sync)
   );
 
-  assign capture = request_sync && !acknowledge_q && !commit_q;
+  assign capture = request_sync && !acknowledge_q;
 
-  always_ff @(posedge clk or negedge load_rst_n) begin
-    if (!load_rst_n) begin
-      commit_q <= 1'b0;
+  always_ff @(posedge clk or negedge readout_rst_n) begin
+    if (!readout_rst_n) begin
       acknowledge_q <= 1'b0;
     end else begin
-      commit_q <= capture;
-      acknowledge_q <= request_sync && (acknowledge_q || commit_q);
+      acknowledge_q <= request_sync;
     end
   end
 
-  // staging and shadow registers
-  // staging follows the readout reset alone, so a commit never takes bits that the apb reset is
-  // clearing. The timing banks' gates also open during reset, so that a simulation starting in
-  // reset loads their nonzero reset values.
-  clock_gate u_timing_staging_gate (
-    .clk_i(clk),
-    .enable_i(capture || !readout_rst_n),
-    .test_enable_i(scan_en_i),
-    .gated_clk_o(timing_staging_clk)
-  );
-
-  always_ff @(posedge timing_staging_clk or negedge readout_rst_n) begin
-    if (!readout_rst_n) begin
-      control_staging_q <= CONTROL_RESET;
-      length_staging_q <= WINDOW_LENGTH_RESET;
-    end else begin
-      control_staging_q <= control_i;
-      length_staging_q <= window_length_i;
-    end
-  end
-
+  // shadow registers
+  // the timing bank's gate also opens during reset, so that a simulation starting in reset loads
+  // its nonzero reset values
   clock_gate u_timing_gate (
     .clk_i(clk),
-    .enable_i(commit_q || !readout_rst_n),
+    .enable_i(capture || !readout_rst_n),
     .test_enable_i(scan_en_i),
     .gated_clk_o(timing_clk)
   );
@@ -141,35 +145,31 @@ module config_crossing
       control_shadow_q <= CONTROL_RESET;
       length_shadow_q <= WINDOW_LENGTH_RESET;
     end else begin
-      control_shadow_q <= control_staging_q;
-      length_shadow_q <= length_staging_q;
+      control_shadow_q <= control_transfer_q;
+      length_shadow_q <= length_transfer_q;
     end
   end
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_mask
-    logic [COLUMNS-1:0] mask_staging_q;
+    logic [COLUMNS-1:0] mask_transfer_q;
     logic [COLUMNS-1:0] mask_shadow_q;
-    logic mask_staging_clk;
+    logic mask_transfer_clk;
     logic mask_clk;
 
-    clock_gate u_mask_staging_gate (
-      .clk_i(clk),
-      .enable_i(capture),
+    clock_gate u_mask_transfer_gate (
+      .clk_i(pclk),
+      .enable_i(transfer_q),
       .test_enable_i(scan_en_i),
-      .gated_clk_o(mask_staging_clk)
+      .gated_clk_o(mask_transfer_clk)
     );
 
-    always_ff @(posedge mask_staging_clk or negedge readout_rst_n) begin
-      if (!readout_rst_n) begin
-        mask_staging_q <= '0;
-      end else begin
-        mask_staging_q <= column_mask_i[COLUMNS*p +: COLUMNS];
-      end
+    always_ff @(posedge mask_transfer_clk) begin
+      mask_transfer_q <= column_mask_i[COLUMNS*p +: COLUMNS];
     end
 
     clock_gate u_mask_gate (
       .clk_i(clk),
-      .enable_i(commit_q),
+      .enable_i(capture),
       .test_enable_i(scan_en_i),
       .gated_clk_o(mask_clk)
     );
@@ -178,7 +178,7 @@ module config_crossing
       if (!readout_rst_n) begin
         mask_shadow_q <= '0;
       end else begin
-        mask_shadow_q <= mask_staging_q;
+        mask_shadow_q <= mask_transfer_q;
       end
     end
 
@@ -188,5 +188,12 @@ module config_crossing
   assign timer_enable_o = control_shadow_q[0];
   assign strobe_enable_o = control_shadow_q[1];
   assign window_length_o = length_shadow_q;
+
+  // transfer registers load only while no request or acknowledge is up
+  always @(posedge pclk) begin
+    if (apb_rst_n && transfer_q) begin
+      assert (!request_q && !acknowledge_sync);
+    end
+  end
 
 endmodule

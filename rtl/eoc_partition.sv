@@ -22,9 +22,9 @@ module eoc_partition
   output logic [1:0] hit_words_o,
   output logic hold_o,
   input  logic scan_en_i,
-  // verilator lint_off UNUSEDSIGNAL
-  // scan chains are stitched by the flow, and nothing in the partition needs test mode
   input  logic test_mode_i,
+  // verilator lint_off UNUSEDSIGNAL
+  // scan chains are stitched by the flow
   input  logic [3:0] scan_in_i,
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0] scan_out_o
@@ -39,6 +39,7 @@ module eoc_partition
   logic capture_last;
   logic capture_masked;
   logic dequeue;
+  logic [49:0] sweep_select;
 
   sweeper #(
     .COLUMN_QUEUE_DEPTH(COLUMN_QUEUE_DEPTH),
@@ -52,7 +53,7 @@ module eoc_partition
     .column_mask_i(column_mask_i),
     .col_fast_or_i(col_fast_or_i),
     .credit_return_i(dequeue),
-    .col_select_o(col_select_o),
+    .col_select_o(sweep_select),
     .ts_query_o(ts_query_o),
     .ts_tag_o(ts_tag_o),
     .hold_o(hold_o),
@@ -62,6 +63,10 @@ module eoc_partition
     .capture_last_o(capture_last),
     .capture_masked_o(capture_masked)
   );
+
+  // the selects are held low in test mode, because a scan pattern sets many select flops at once
+  // and the columns would then drive the shared bus lines against each other
+  assign col_select_o = sweep_select & ~{50{test_mode_i}};
 
   // column queue
   logic [7:0] freed;

@@ -92,7 +92,7 @@ module eoc_top
     .rst_n_o(apb_rst_n)
   );
 
-  // the readout side of both handshakes is cleared by either reset
+  // the readout side of the snapshot handshake is cleared by either reset
   assign load_reset_pins_n = rst_n && presetn;
 
   reset_sync u_load_reset_sync (
@@ -151,7 +151,6 @@ module eoc_top
     .apb_rst_n(apb_rst_n),
     .clk(clk),
     .readout_rst_n(readout_rst_n),
-    .load_rst_n(load_rst_n),
     .scan_en_i(scan_en_i),
     .start_i(load_start),
     .readout_in_reset_i(readout_in_reset),
