@@ -145,5 +145,8 @@ $(FOUR_STATE_DIR)/four_state.rpt: $(FOUR_STATE_DIR)/four_state.stamp
   partition-cts partition-scan-shift four-state
 
 -include flow/top.mk
+-include flow/route.mk
+-include flow/scripts.mk
+-include flow/signoff.mk
 -include model/murphi/model.mk
 -include flow/ci.mk

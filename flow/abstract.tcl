@@ -51,7 +51,10 @@ if {$view in {slow fast typ}} {
   set_routing_and_rc
 
   # parasitics and clocks of the source stage
-  if {[file exists $build_dir/$source.spef]} {
+  # The routed stage has one extraction a corner, and the typical view takes the nominal one.
+  if {[file exists $build_dir/${source}_$view.spef]} {
+    read_spef $build_dir/${source}_$view.spef
+  } elseif {[file exists $build_dir/$source.spef]} {
     read_spef $build_dir/$source.spef
   } else {
     estimate_parasitics -placement

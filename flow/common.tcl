@@ -97,3 +97,22 @@ proc load_stage {stage} {
 proc write_stage {stage} {
   write_db $::build_dir/$stage.odb
 }
+
+proc ns {seconds} {
+  return [format "%.3f" [expr {$seconds * 1e9}]]
+}
+
+proc report_slack {label} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts [format "%-24s setup WNS %s ns, TNS %s ns (slow); hold WNS %s ns, TNS %s ns (fast)" $label \
+    [ns [sta::worst_slack_scene $slow max]] [ns [sta::total_negative_slack_scene_cmd $slow max]] \
+    [ns [sta::worst_slack_scene $fast min]] [ns [sta::total_negative_slack_scene_cmd $fast min]]]
+}
+
+# port budgets refer to the built tree, so the SDC is read again whenever the parasitics change
+proc constrain_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}

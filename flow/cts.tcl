@@ -5,18 +5,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set started [clock seconds]
 
-proc ns {seconds} {
-  return [format "%.3f" [expr {$seconds * 1e9}]]
-}
-
-proc report_slack {label} {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  puts [format "%-24s setup WNS %s ns, TNS %s ns (slow); hold WNS %s ns, TNS %s ns (fast)" $label \
-    [ns [sta::worst_slack_scene $slow max]] [ns [sta::total_negative_slack_scene_cmd $slow max]] \
-    [ns [sta::worst_slack_scene $fast min]] [ns [sta::total_negative_slack_scene_cmd $fast min]]]
-}
-
 proc count_masters {pattern master} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -89,9 +77,34 @@ foreach corner {slow fast} {
   dict set register_means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# true when only buffers lie between the clock port and the net
+proc ungated_clock_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # tap for each SRAM clock pin
-# Candidates are the tree's own nets. Each pin takes the nearest net whose driver arrives 0.4 to
-# 0.8 ns (slow corner) before the mean register arrival, since a long tap wire adds its own delay.
+# Candidates are the nets of the ungated tree, since a tap behind a clock gate would clock the SRAM
+# only while that gate is open. Each pin takes the nearest net whose driver arrives 0.4 to 0.8 ns
+# (slow corner) before the mean register arrival, since a long tap wire adds its own delay.
 set early_target [expr {[info exists ::env(SRAM_CLOCK_EARLY)] ? $::env(SRAM_CLOCK_EARLY) : 0.6e-9}]
 set candidates {}
 foreach net [$block getNets] {
@@ -106,6 +119,7 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
   if {$loads >= 7} continue
+  if {![ungated_clock_net $net]} continue
   set arrival [clock_arrival_at [sta::find_pin [$driver getName /]]]
   if {$arrival eq ""} continue
   set early [expr {[dict get $register_means slow] - [dict get $arrival slow]}]
@@ -144,9 +158,9 @@ foreach entry $sram_clock_pins {
 estimate_parasitics -placement
 
 # constraints against the built tree
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# The reference register of the port budgets is chosen when the SDC is read, so the wires must be
+# estimated first.
+constrain_tree
 estimate_parasitics -placement
 report_slack "tree built"
 
@@ -168,8 +182,8 @@ check_placement -verbose
 # report
 # The SDC is read again so that the port budgets refer to the register nearest the mean arrival of
 # the repaired tree.
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+constrain_tree
 estimate_parasitics -placement
 report_slack "placed"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end

@@ -34,6 +34,47 @@ buffer_ports -inputs -outputs
 if {[info exists ::env(SCAN_STITCH)] && $::env(SCAN_STITCH)} {
   source flow/scan_stitch.tcl
 }
+
+# ports that still meet no buffer get one here: buffer_ports skips inputs under case analysis
+# (test_mode_i in the partition), and the scan ports had no load or driver before stitching
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] ok x y
+  set name input_[string map {[ _ ] {}} [$bterm getName]]_buffer
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts "input buffer added on [$bterm getName]"
+}
+
+# the scan outputs were joined to their chains' last flops after buffer_ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] ok x y
+  set name output_[string map {[ _ ] {}} [$bterm getName]]_buffer
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts "output buffer added on [$bterm getName]"
+}
+
 set repair_args {}
 if {[info exists ::env(MAX_WIRE_LENGTH)]} {
   lappend repair_args -max_wire_length $::env(MAX_WIRE_LENGTH)

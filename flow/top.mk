@@ -88,4 +88,54 @@ $(TOP_DIR)/5_place.rpt: $(TOP_DIR)/5_place_report.stamp
 $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place_report.stamp
 	$(call run_logged,$(TOP_DIR)/5_place_picture.log,$(TOP_ENV) $(OPENROAD_GUI) flow/report_place.tcl)
 
-.PHONY: partition-abstract top-synth top-floorplan top-scan top-pdn top-place
+# clock tree, partition trunk, SRAM clock taps and timing repair
+top-cts: $(TOP_DIR)/6_cts.odb
+
+$(TOP_DIR)/6_cts.stamp: $(TOP_DIR)/5_place.odb flow/top/cts.tcl $(TOP_INPUTS) FORCE
+	$(call content_stamp)
+
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.stamp
+	$(call run_logged,$(TOP_DIR)/6_cts.log,$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl)
+	@grep -E "^(partition insertion|balance|register arrival|partition clk arrival|sram clock|placed|clock buffers)" \
+	  $(TOP_DIR)/6_cts.log
+
+.PHONY: partition-abstract top-synth top-floorplan top-scan top-pdn top-place top-cts
+
+# routing and final views, with diodes beside the partition pins before global routing
+TOP_FINAL := $(addprefix $(TOP_DIR)/9_final,.odb .def .v _slow.spef _fast.spef _typ.spef)
+
+top-groute: $(TOP_DIR)/7_groute.odb
+top-route: $(TOP_DIR)/8_route.odb
+top-final: $(TOP_FINAL)
+top-gds: $(TOP_DIR)/9_final.gds
+
+$(TOP_DIR)/7_groute.stamp: $(TOP_DIR)/6_cts.odb flow/global_route.tcl flow/top/partition_diodes.tcl $(TOP_INPUTS) FORCE
+	$(call content_stamp,$(TOP_MAX_WIRE_LENGTH))
+
+$(TOP_DIR)/7_groute.odb: $(TOP_DIR)/7_groute.stamp
+	$(call run_logged,$(TOP_DIR)/7_groute.log,$(TOP_ENV) MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) $(OPENROAD) flow/global_route.tcl)
+	@grep -E "^(Total +[0-9]|global route|setup repaired|hold repaired|cells added|antenna|routed globally)" \
+	  $(TOP_DIR)/7_groute.log
+
+$(TOP_DIR)/8_route.stamp: $(TOP_DIR)/7_groute.odb flow/detail_route.tcl $(TOP_INPUTS) FORCE
+	$(call content_stamp)
+
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
+	$(call run_logged,$(TOP_DIR)/8_route.log,$(TOP_ENV) $(OPENROAD) flow/detail_route.tcl)
+	@grep -E "^(router markers|antenna violations|routed:)" $(TOP_DIR)/8_route.log
+
+$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb flow/final.tcl scripts/audit_cells.tcl $(TOP_INPUTS) FORCE
+	$(call content_stamp)
+
+$(TOP_FINAL) &: $(TOP_DIR)/9_final.stamp
+	$(call run_logged,$(TOP_DIR)/9_final.log,$(TOP_ENV) $(OPENROAD) flow/final.tcl)
+	@grep -E "^(extracted|audit_cells|AUDIT)" $(TOP_DIR)/9_final.log
+
+$(TOP_DIR)/9_final_gds.stamp: $(TOP_DIR)/9_final.def $(PARTITION_DIR)/9_final.gds flow/gds.py FORCE
+	$(call content_stamp)
+
+$(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final_gds.stamp
+	$(call run_logged,$(TOP_DIR)/9_final_gds.log,$(TOP_ENV) $(PYTHON_EXE) flow/gds.py)
+	@grep "^gds:" $(TOP_DIR)/9_final_gds.log
+
+.PHONY: top-groute top-route top-final top-gds

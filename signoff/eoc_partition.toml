@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/eoc_partition/1_synth.v"
-odb = "build/eoc_partition/6_final.odb"
-gds = "build/eoc_partition/6_final.gds"
+odb = "build/eoc_partition/9_final.odb"
+gds = "build/eoc_partition/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -4,8 +4,8 @@ patience = 6
 
 [files]
 synth = "build/eoc_top/1_synth.v"
-odb = "build/eoc_top/6_final.odb"
-gds = "build/eoc_top/6_final.gds"
+odb = "build/eoc_top/9_final.odb"
+gds = "build/eoc_top/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -16,8 +16,55 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "eoc_partition"
 lef = "build/eoc_partition/abstract/eoc_partition.lef"
-gds = "build/eoc_partition/6_final.gds"
+gds = "build/eoc_partition/9_final.gds"
 lib = { slow = "build/eoc_partition/abstract/eoc_partition_slow.lib", typical = "build/eoc_partition/abstract/eoc_partition_typ.lib", fast = "build/eoc_partition/abstract/eoc_partition_fast.lib" }
+
+# feed points: the supply pad pairs of the pad ring, on the southernmost TopMetal2 straps (integration notes)
+[power]
+sources.VDD = [
+  ["TopMetal2", 250.0, 45.57],
+  ["TopMetal2", 750.0, 45.57],
+  ["TopMetal2", 1250.0, 45.57],
+  ["TopMetal2", 1750.0, 45.57],
+  ["TopMetal2", 2250.0, 45.57],
+  ["TopMetal2", 2750.0, 45.57],
+  ["TopMetal2", 3250.0, 45.57],
+  ["TopMetal2", 3750.0, 45.57],
+  ["TopMetal2", 4250.0, 45.57],
+  ["TopMetal2", 4750.0, 45.57],
+  ["TopMetal2", 5250.0, 45.57],
+  ["TopMetal2", 5750.0, 45.57],
+  ["TopMetal2", 6250.0, 45.57],
+  ["TopMetal2", 6750.0, 45.57],
+  ["TopMetal2", 7250.0, 45.57],
+  ["TopMetal2", 7750.0, 45.57],
+  ["TopMetal2", 8250.0, 45.57],
+  ["TopMetal2", 8750.0, 45.57],
+  ["TopMetal2", 9250.0, 45.57],
+  ["TopMetal2", 9750.0, 45.57],
+]
+sources.VSS = [
+  ["TopMetal2", 250.0, 41.37],
+  ["TopMetal2", 750.0, 41.37],
+  ["TopMetal2", 1250.0, 41.37],
+  ["TopMetal2", 1750.0, 41.37],
+  ["TopMetal2", 2250.0, 41.37],
+  ["TopMetal2", 2750.0, 41.37],
+  ["TopMetal2", 3250.0, 41.37],
+  ["TopMetal2", 3750.0, 41.37],
+  ["TopMetal2", 4250.0, 41.37],
+  ["TopMetal2", 4750.0, 41.37],
+  ["TopMetal2", 5250.0, 41.37],
+  ["TopMetal2", 5750.0, 41.37],
+  ["TopMetal2", 6250.0, 41.37],
+  ["TopMetal2", 6750.0, 41.37],
+  ["TopMetal2", 7250.0, 41.37],
+  ["TopMetal2", 7750.0, 41.37],
+  ["TopMetal2", 8250.0, 41.37],
+  ["TopMetal2", 8750.0, 41.37],
+  ["TopMetal2", 9250.0, 41.37],
+  ["TopMetal2", 9750.0, 41.37],
+]
 
 [[mode]]
 name = "func"

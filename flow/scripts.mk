@@ -1,0 +1,88 @@
+# flat timing
+# Each session times the top with the four partitions as their own netlist. Set the SPEF
+# variables empty and name the placed databases (FLAT_TOP_ODB, FLAT_PARTITION_ODB) to run on
+# placement estimates, which never pass.
+FLAT_DIR ?= build/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/9_final.v
+FLAT_PARTITION_NETLIST ?= $(PARTITION_DIR)/9_final.v
+FLAT_TOP_SPEF_SLOW ?= $(TOP_DIR)/9_final_slow.spef
+FLAT_TOP_SPEF_FAST ?= $(TOP_DIR)/9_final_fast.spef
+FLAT_PARTITION_SPEF_SLOW ?= $(PARTITION_DIR)/9_final_slow.spef
+FLAT_PARTITION_SPEF_FAST ?= $(PARTITION_DIR)/9_final_fast.spef
+FLAT_TOP_ODB ?=
+FLAT_PARTITION_ODB ?=
+FLAT_SESSIONS := func_slow func_fast scan_shift_slow scan_shift_fast
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) \
+  $(FLAT_PARTITION_SPEF_SLOW) $(FLAT_PARTITION_SPEF_FAST) $(FLAT_TOP_ODB) $(FLAT_PARTITION_ODB) \
+  constraints/$(TOP)_func.sdc constraints/$(TOP)_scan_shift.sdc scripts/flat_timing.tcl $(COMMON_TCL) $(APPROVED)
+FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST) \
+  PARTITION_SPEF_SLOW=$(FLAT_PARTITION_SPEF_SLOW) PARTITION_SPEF_FAST=$(FLAT_PARTITION_SPEF_FAST) \
+  TOP_ODB=$(FLAT_TOP_ODB) PARTITION_ODB=$(FLAT_PARTITION_ODB) ESTIMATE_DIR=$(FLAT_DIR)
+
+# session name MODE_CORNER
+flat_corner = $(lastword $(subst _, ,$(1)))
+flat_mode = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
+
+FLAT_PASSES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).pass)
+
+flat-timing: $(FLAT_PASSES)
+
+$(FLAT_PASSES:.pass=.stamp): $(FLAT_DIR)/%.stamp: $(FLAT_INPUTS) FORCE
+	$(call content_stamp,$(FLAT_ENV))
+
+# The report stays when a session fails. Only a pass writes the marker, so a failed session
+# runs again at the next call.
+$(FLAT_PASSES): $(FLAT_DIR)/%.pass: $(FLAT_DIR)/%.stamp
+	@rm -f $@
+	@echo "flat timing $*"
+	@if ! $(FLAT_ENV) MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
+	  sta -exit -no_init -threads $(NUM_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.rpt 2>&1; then \
+	  grep "^FAIL" $(FLAT_DIR)/$*.rpt | head -20; tail -1 $(FLAT_DIR)/$*.rpt; \
+	  echo "failed, see $(FLAT_DIR)/$*.rpt"; exit 1; fi
+	@tail -1 $(FLAT_DIR)/$*.rpt
+	@grep "^FLAT TIMING PASS" $(FLAT_DIR)/$*.rpt > $@
+
+# clock reports
+# The top's report adds each partition's insertion delay from the partition's report. The marker
+# holds the report's key lines, so the top runs again when a partition figure changes.
+CLOCK_REPORT_DIR ?= build/clock_report
+CLOCK_PARTITION_ODB ?= $(PARTITION_DIR)/9_final.odb
+CLOCK_PARTITION_SPEF_SLOW ?= $(FLAT_PARTITION_SPEF_SLOW)
+CLOCK_PARTITION_SPEF_FAST ?= $(FLAT_PARTITION_SPEF_FAST)
+CLOCK_TOP_ODB ?= $(TOP_DIR)/9_final.odb
+CLOCK_TOP_SPEF_SLOW ?= $(FLAT_TOP_SPEF_SLOW)
+CLOCK_TOP_SPEF_FAST ?= $(FLAT_TOP_SPEF_FAST)
+CLOCK_PARTITION_ENV = LEVEL=$(PARTITION) ODB=$(CLOCK_PARTITION_ODB) \
+  SPEF_SLOW=$(CLOCK_PARTITION_SPEF_SLOW) SPEF_FAST=$(CLOCK_PARTITION_SPEF_FAST)
+CLOCK_TOP_ENV = LEVEL=$(TOP) ODB=$(CLOCK_TOP_ODB) SPEF_SLOW=$(CLOCK_TOP_SPEF_SLOW) SPEF_FAST=$(CLOCK_TOP_SPEF_FAST) \
+  PARTITION_CLOCK_REPORT=$(CLOCK_REPORT_DIR)/$(PARTITION).rpt
+
+# $(1) level, $(2) environment
+define clock_report
+@rm -f $@
+@echo "clock report $(1)"
+@if ! $(2) $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$(1).rpt 2>&1; then \
+  grep "^FAIL" $(CLOCK_REPORT_DIR)/$(1).rpt; echo "failed, see $(CLOCK_REPORT_DIR)/$(1).rpt"; exit 1; fi
+@grep -q "^CLOCK REPORT DONE" $(CLOCK_REPORT_DIR)/$(1).rpt || { echo "no verdict in $(CLOCK_REPORT_DIR)/$(1).rpt"; exit 1; }
+@grep -E "^(registers|source|skew|partition) " $(CLOCK_REPORT_DIR)/$(1).rpt
+@grep -E "^(parasitics|registers|source|skew|sram|partition|CLOCK REPORT DONE) " $(CLOCK_REPORT_DIR)/$(1).rpt > $@
+endef
+
+clock-report: $(CLOCK_REPORT_DIR)/$(PARTITION).done $(CLOCK_REPORT_DIR)/$(TOP).done
+
+$(CLOCK_REPORT_DIR)/$(PARTITION).stamp: $(CLOCK_PARTITION_ODB) $(CLOCK_PARTITION_SPEF_SLOW) $(CLOCK_PARTITION_SPEF_FAST) \
+  $(PARTITION_SDC) scripts/clock_report.tcl $(COMMON_TCL) $(APPROVED) FORCE
+	$(call content_stamp,$(CLOCK_PARTITION_ENV))
+
+$(CLOCK_REPORT_DIR)/$(PARTITION).done: $(CLOCK_REPORT_DIR)/$(PARTITION).stamp
+	$(call clock_report,$(PARTITION),$(CLOCK_PARTITION_ENV))
+
+$(CLOCK_REPORT_DIR)/$(TOP).stamp: $(CLOCK_TOP_ODB) $(CLOCK_TOP_SPEF_SLOW) $(CLOCK_TOP_SPEF_FAST) \
+  $(CLOCK_REPORT_DIR)/$(PARTITION).done $(TOP_SDC) $(ABSTRACT) scripts/clock_report.tcl $(COMMON_TCL) $(APPROVED) FORCE
+	$(call content_stamp,$(CLOCK_TOP_ENV))
+
+$(CLOCK_REPORT_DIR)/$(TOP).done: $(CLOCK_REPORT_DIR)/$(TOP).stamp
+	$(call clock_report,$(TOP),$(CLOCK_TOP_ENV))
+
+.PHONY: flat-timing clock-report
