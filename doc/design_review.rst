@@ -206,11 +206,11 @@ design and who received only the requirements, the plan and the interface specif
        is reset by the readout reset alone (Configuration reload). The snapshot side needed no change,
        because its holding registers ignore the readout reset and a copy that a readout reset cuts into is
        never acknowledged.
-     - RTL assertion that the transfer registers load only while no request or acknowledge is up (seen
-       to fail with registers loading every pclk edge); ``tb/reset_injection.sh`` forces unknown and mixed
-       values onto the crossing inputs after 200 APB resets and 120 readout resets. That run passes on the
-       RTL before and after the fix, because zero-delay simulation cannot show a cut gate edge, so the
-       fix rests on the design argument.
+     - ``tb/reset_injection.sh`` forces unknown and mixed values onto the crossing inputs after 200 APB
+       resets and 120 readout resets, and checks at every pclk edge that the transfer registers load
+       only while no request or acknowledge is up (seen to fail with registers that also load while a
+       request is up). The forcing passes on the RTL before and after the fix, because zero-delay
+       simulation cannot show a cut gate edge, so the fix rests on the design argument.
    * - DR-21
      - A backlog of windows with one hit in each partition: a final concentrator that spent a cycle on each
        block's end word would send 8 words in 9 cycles, and the workload figure, which counts only cycles

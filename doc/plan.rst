@@ -391,17 +391,19 @@ no other cycle. The testbench prints these figures:
      - at least 1,004
    * - ``FIGURE out_words_per_cycle``
      - ``+test=workload``
-     - words transferred divided by the edges with ``ser_ready_i`` high at which a word waits in a
-       receive buffer, the final concentrator, the formatter or the output buffer (an owed chip header,
-       chip end word or trailer counts), measured while the serializer is ready at random 95% of the
-       time after a stall and through the drain that follows
+     - words transferred divided by the edges with ``ser_ready_i`` high at which a word is transferred
+       or the reference model holds a closed window whose trailer has not been taken, measured while
+       the serializer is ready at random 95% of the time after a stall and through the drain that
+       follows. Every word in a receive buffer, the final concentrator, the formatter or the output
+       buffer belongs to such a window, as do the words still in the partitions.
      - at least 0.98
    * - ``FIGURE backlog_words_per_cycle``
-     - ``+test=output_rate``
+     - ``+test=merge_stall``
      - the same count with one hit word in each sub-matrix in every window of 8 cycles, over 1,250
-       windows with the serializer always ready after a backlog of 350 windows built with it stopped,
-       so that the output buffer runs empty within the measurement when the final concentrator is
-       slower than the output
+       windows with the serializer always ready after a backlog of 350 windows built with it stopped.
+       The windows keep closing during the measurement, so the output buffer runs empty when the final
+       concentrator is slower than the output. At least 20 windows must wait at every close of the
+       measurement, so that the pipeline latency never lowers the figure, and no close may be deferred.
      - at least 0.98
    * - ``FIGURE latency_cycles``
      - ``+test=latency``
@@ -443,20 +445,20 @@ model, and ends with a drain and a counter snapshot.
      - APB resets during traffic, accesses during and right after them, and resets around snapshots
    * - ``+test=registers``
      - the whole address space, refused writes, register widths, back-to-back accesses and a snapshot
-       in test mode
+       in test mode, then the test mode case below
    * - ``+test=merge_stall``
-     - the window patterns of the merge models, with the first-level barrels kept full
+     - the window patterns of the merge models, with the first-level barrels kept full, then the
+       backlog case of ``FIGURE backlog_words_per_cycle``
    * - ``+test=random``
      - random configuration, traffic and serializer ready
-   * - ``+test=test_mode``
-     - fired columns with ``test_mode_i`` high, first with ``scan_en_i`` low and then high with random
-       patterns forced into the sweepers' select registers. ``col_select_o`` must stay 0 in every cycle,
-       and normal operation is checked after both resets
-   * - ``+test=output_rate``
-     - the backlog case of ``FIGURE backlog_words_per_cycle``
 
-Every configuration load in these runs is also checked for transfer registers that change between the
-request and the end of the handshake, at every edge of either clock.
+These twelve runs are the sign-off bench, and they drive the design through its ports alone. In the
+test mode case, 25 columns of each sub-matrix fire in each of four windows of 64 cycles while
+``test_mode_i`` is high and ``scan_en_i`` is low. ``col_select_o`` must stay 0 in every cycle. Test
+mode ends 15 cycles into the last sweep, and every sub-matrix must show its select in that same cycle.
+The model is stopped meanwhile, so both resets follow and normal operation is checked again.
+``tb/run.sh test_mode`` and ``tb/run.sh output_rate`` run the test mode case or the backlog case alone
+after the reset.
 
 ``tb/reset_injection.sh`` runs the top in Icarus Verilog, where a reset that cuts into a handshake is
 modelled by forcing the crossing's source bits to unknown, or to a mix of old and reset values that
@@ -464,7 +466,10 @@ changes bit by bit, for 1 to 3 ns or one ``clk`` period after the reset falls. I
 1 ns steps across a configuration load and requires the shadow configuration to hold only the values
 before the write, the written values or, after ``presetn`` has risen, the reset values. It sweeps a
 readout reset in 1 ns steps across a snapshot and requires the counter reads that follow to return the
-previous copy or a complete copy of the counters at one ``clk`` edge.
+previous copy or a complete copy of the counters at one ``clk`` edge. At every ``pclk`` edge it also
+requires that the configuration transfer registers load only while no request or acknowledge is up. It
+reads and forces nets inside the design, so it is kept apart from the sign-off bench, and ``make
+reset-injection`` runs it.
 
 ``scripts/scan_shift.py`` shifts a pattern through every chain of the placed netlist and also requires
 every bit of ``col_select_o`` to stay 0 in every shift cycle.

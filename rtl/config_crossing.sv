@@ -189,11 +189,4 @@ module config_crossing
   assign strobe_enable_o = control_shadow_q[1];
   assign window_length_o = length_shadow_q;
 
-  // transfer registers load only while no request or acknowledge is up
-  always @(posedge pclk) begin
-    if (apb_rst_n && transfer_q) begin
-      assert (!request_q && !acknowledge_sync);
-    end
-  end
-
 endmodule

@@ -194,6 +194,10 @@ module scan_shift_bench;
   int checked [{chains}];
   int wrong [{chains}];
   int unknown [{chains}];
+  int select_cycles = 0;
+  int select_active = 0;
+  int select_unknown = 0;
+  int select_most = 0;
 
   {module} dut ({", ".join(connections)});
 
@@ -209,6 +213,17 @@ module scan_shift_bench;
       unknown[c] = 0;
     end
     for (int cycle = 0; cycle < {cycles}; cycle++) begin
+      // no column may be selected while test_mode_i is high
+      select_cycles++;
+      if ($isunknown(col_select_o)) begin
+        select_unknown++;
+        if (select_unknown <= 3) $display("select unknown cycle %0d: %b", cycle, col_select_o);
+      end else if (col_select_o != '0) begin
+        select_active++;
+        if ($countones(col_select_o) > select_most) select_most = $countones(col_select_o);
+        if (select_active <= 3) $display("select active cycle %0d: %0d columns, %h", cycle,
+                                         $countones(col_select_o), col_select_o);
+      end
       for (int c = 0; c < {chains}; c++) begin
         if (expected[cycle][c] !== 1'bx) begin
           checked[c]++;
@@ -227,6 +242,8 @@ module scan_shift_bench;
     for (int c = 0; c < {chains}; c++) begin
       $display("RESULT chain %0d checked %0d wrong %0d unknown %0d", c, checked[c], wrong[c], unknown[c]);
     end
+    $display("SELECTS cycles %0d active %0d unknown %0d most %0d", select_cycles, select_active, select_unknown,
+             select_most);
     $display("SHIFT DONE chains {names}");
     $finish;
   end
@@ -244,10 +261,14 @@ def main():
     parser.add_argument("--swap-scan-inputs", action="store_true",
                         help="simulate a copy of the netlist with two flops of the first chain miswired")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
+    parser.add_argument("--out", type=Path,
+                        help="folder for the netlists and the simulation, instead of the placed level's own")
     args = parser.parse_args()
 
     level = block_name(args.odb)
     work = args.odb.parent / ("scan_shift_broken" if args.swap_scan_inputs else "scan_shift")
+    if args.out:
+        work = args.out
     work.mkdir(parents=True, exist_ok=True)
     start = time.time()
     try:
@@ -256,13 +277,13 @@ def main():
                 raise Failure(f"{tool} not found")
 
         # netlists and chain lengths
-        netlist = args.odb.with_suffix(".v")
+        netlist = work / f"{args.odb.stem}.v" if args.out else args.odb.with_suffix(".v")
         write_netlist(args.odb, netlist, level, work)
         chains = read_chains(args.odb.parent / "scan_chains.txt")
         lengths = {chain: len(flops) for chain, flops in chains.items()}
         sources = []
         if args.block:
-            block_netlist = args.block.with_suffix(".v")
+            block_netlist = work / f"{args.block.stem}_block.v" if args.out else args.block.with_suffix(".v")
             write_netlist(args.block, block_netlist, block_name(args.block), work)
             block_chains = read_chains(args.block.parent / "scan_chains.txt")
             per_block = max(block_chains) + 1
@@ -280,7 +301,7 @@ def main():
         sources.append(netlist)
 
         ports = module_ports(netlist, level)
-        for name in ("scan_in_i", "scan_out_o", "scan_en_i", "test_mode_i"):
+        for name in ("scan_in_i", "scan_out_o", "scan_en_i", "test_mode_i", "col_select_o"):
             if name not in ports:
                 raise Failure(f"{level} has no port {name}")
         width = ports["scan_in_i"][1]
@@ -310,8 +331,11 @@ def main():
             raise Failure(f"the simulation did not finish, see {simulation_log}")
         results = {int(c): (int(n), int(w), int(u)) for c, n, w, u in
                    re.findall(r"^RESULT chain (\d+) checked (\d+) wrong (\d+) unknown (\d+)$", output, re.M)}
+        selects = re.search(r"^SELECTS cycles (\d+) active (\d+) unknown (\d+) most (\d+)$", output, re.M)
+        if not selects:
+            raise Failure(f"no select result in {simulation_log}")
         for line in output.splitlines():
-            if line.startswith("mismatch"):
+            if line.startswith(("mismatch", "select ")):
                 print(line)
         print(f"{level}: {width} chains, {cycles} shift cycles at {SHIFT_PERIOD_NS} ns, "
               f"compile {compiled - start:.0f} s, simulation {finished - compiled:.0f} s")
@@ -326,8 +350,18 @@ def main():
             verdict = "pass" if checked == lengths[chain] + EXTRA_BITS and wrong == 0 and unknown == 0 else "FAIL"
             failed += verdict == "FAIL"
             print(f"{chain:>5} {lengths[chain]:>6} {checked:>7} {wrong:>5} {unknown:>7}  {verdict}")
+        select_cycles, active, unknown, most = (int(value) for value in selects.groups())
+        print(f"col_select_o: {select_cycles} cycles checked, {active} with a column selected "
+              f"(at most {most} at once), {unknown} unknown")
+        if select_cycles != cycles:
+            raise Failure(f"col_select_o checked in {select_cycles} of {cycles} shift cycles")
+        problems = []
         if failed:
-            raise Failure(f"{failed} of {width} chains failed")
+            problems.append(f"{failed} of {width} chains failed")
+        if active or unknown:
+            problems.append("col_select_o not held low in test mode")
+        if problems:
+            raise Failure(", ".join(problems))
     except Failure as failure:
         print(f"FAIL {failure}")
         print("SCAN SHIFT FAIL")
