@@ -1,9 +1,11 @@
 source flow/common.tcl
+source flow/parasitics.tcl
 
+# the routed database, or its timing ECO
 set ::clock_tree_built 1
-load_stage 8_route
+set route_stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "8_route"}]
+load_stage $route_stage
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set started [clock seconds]
 
 # database, DEF and netlist go out before extraction, which drops the router's patches
@@ -13,28 +15,8 @@ write_def $build_dir/9_final.def
 set fillers [lsearch -all -inline $approved_cells sg13g2_fill_*]
 write_verilog -remove_cells $fillers $build_dir/9_final.v
 
-# via resistance
-# setRC.tcl set 2 ohms a cut in the database, and the technology LEF gives 20, which sign-off uses.
-set lef_db [odb::dbDatabase_create]
-odb::read_lef $lef_db $tech_lef
-foreach layer [[$lef_db getTech] getLayers] {
-  if {[$layer getType] eq "CUT"} {
-    [$tech findLayer [$layer getName]] setResistance [$layer getResistance]
-  }
-}
-odb::dbDatabase_destroy $lef_db
-
 # parasitics
-# The kit's rules are nominal only. The corner files scale every capacitance by the spread of its
-# other rule sets, 1.12 at the slow corner and 0.88 at the fast one. Each adjust_rc scales the
-# values as extracted, not the last adjusted ones.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/9_final_typ.spef
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build_dir/9_final_slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $build_dir/9_final_fast.spef
+write_parasitics $build_dir/9_final
 
 # timing
 foreach corner {slow fast} {

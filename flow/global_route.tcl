@@ -64,16 +64,15 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # timing repair on route parasitics
-# Slew and capacitance keep a margin for the extracted wires. Legalization moves cells next to the
-# new buffers, and the incremental route can then take a long net down to Metal2 and Metal3, so
-# timing is repaired a second time on the rerouted nets.
+# Long Metal5 nets and the SRAM read data nets extracted up to half again the estimated capacitance,
+# hence the capacitance margin and the wire length limit. Legalization moves cells next to the new
+# buffers, and the incremental route can then take a long net down to Metal2 and Metal3, so timing
+# is repaired a second time on the rerouted nets.
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.03}]
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.05}]
 set before_repair [llength [$block getInsts]]
-set repair_args [list -slew_margin 20 -cap_margin 20]
-if {[info exists ::env(MAX_WIRE_LENGTH)]} {
-  lappend repair_args -max_wire_length $::env(MAX_WIRE_LENGTH)
-}
+set max_wire_length [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? $::env(MAX_WIRE_LENGTH) : 1000}]
+set repair_args [list -slew_margin 20 -cap_margin 30 -max_wire_length $max_wire_length]
 repair_design {*}$repair_args
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin -verbose
@@ -85,15 +84,10 @@ foreach round {1 2} {
   report_slack "repair round $round"
 }
 
-# antennas
-set before_diodes [llength [$block getInsts]]
-repair_antennas $diode -iterations 5
-check_placement -verbose
-puts "antenna diodes added: [expr {[llength [$block getInsts]] - $before_diodes}]"
-
-# The incremental routes of the repairs and of the antenna repair took some long top nets around
-# congestion, past their capacitance limit, so the electrical and timing repair runs once more last.
-estimate_parasitics -global_routing
+# last electrical repair
+# The incremental routes of the repair rounds took some long top nets around congestion, past their
+# capacitance limit, so the electrical and hold repair runs once more. Antennas are left to the
+# detailed route stage: after repair_antennas here, the resizer stopped on stale parasitics (EST-0104).
 repair_design {*}$repair_args
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -101,7 +95,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_groute_congestion.rpt
 puts "cells added by repair: [expr {[llength [$block getInsts]] - $before_repair}]"
-puts "antenna violations after repair: [check_antennas -report_file $build_dir/7_groute_antennas.rpt]"
+puts "antenna violations for the detailed route stage: [check_antennas]"
 
 # report
 estimate_parasitics -global_routing

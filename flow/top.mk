@@ -124,7 +124,7 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
 	$(call run_logged,$(TOP_DIR)/8_route.log,$(TOP_ENV) $(OPENROAD) flow/detail_route.tcl)
 	@grep -E "^(router markers|antenna violations|routed:)" $(TOP_DIR)/8_route.log
 
-$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb flow/final.tcl scripts/audit_cells.tcl $(TOP_INPUTS) FORCE
+$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb flow/final.tcl flow/parasitics.tcl scripts/audit_cells.tcl $(TOP_INPUTS) FORCE
 	$(call content_stamp)
 
 $(TOP_FINAL) &: $(TOP_DIR)/9_final.stamp
