@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run that decided something, in order. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derate and 0.2 ns uncertainty, and hold at the fast corner (1.32 V, -40 C), with ideal clocks except
-in run 11. GR means global-route parasitics. No run has reached detailed
-routing, so there is no DRC count yet. Cell area excludes the macros.
+derate and 0.2 ns uncertainty, and hold at the fast corner (1.32 V, -40 C). Runs 1 to 10 had ideal
+clocks. GR means global-route parasitics, and "extracted" the flow's own extraction of the routed
+layout, which sign-off's figures matched within 1 ps where both exist. Cell area excludes the macros.
+DRC counts the router's markers; the kit's deck is reported in the records.
 
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 no.   level           run                                          stage       WNS (ns)    TNS (ns)   hold      overflow     area um2  record
@@ -20,6 +21,12 @@ no.   level           run                                          stage       W
 9     eoc_partition   committed flow at 2dfb8ca                    GR          -0.187      -3.407     -0.259    0            427,634   [4]
 10    eoc_top         committed flow at 2dfb8ca                    GR          +0.022      0          -0.204    0            291,970   [4]
 11    eoc_partition   clock tree at e4f4338                        CTS         -0.005      -0.005     +0.022    n/a          n/a       [5]
+12    eoc_partition   clock tree after the test-mode gate          CTS         -0.237      -1.460     +0.010    n/a          n/a       [6]
+13    eoc_partition   first route, full sign-off                   extracted   -0.124      -0.143     -0.022    0            507,199   [6]
+14    eoc_top         partition's layer adjustments                GR          n/a         n/a        n/a       34           n/a       [6]
+15    eoc_top         repair rounds, antenna repair in GR          GR          -1.406      -5.199     +0.015    0            n/a       [6]
+16    eoc_partition   second route, ECO, full sign-off             extracted   +0.178      0          +0.014    0            507,665   [6]
+17    eoc_top         last electrical repair, antennas in route    GR          -0.194      -2.473     +0.030    0            n/a       [6]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -29,6 +36,7 @@ Records:
 3. ``top_place_closure.rst``: registered receive-buffer heads, density and wire-length repair.
 4. ``committed.rst``: the committed state, with CI's function checks and the floorplan checks.
 5. ``partition_cts_first.rst``: the partition's clock tree with early SRAM clocks.
+6. ``first_pass.rst``: both levels to GDS, the ECO and the first full sign-off of the partition.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
-``flow/report_place.tcl``.
+``flow/report_place.tcl``, and ``eoc_partition_final.png`` (run 16), written by ``flow/picture.tcl``.

@@ -300,7 +300,7 @@ if {$level eq "eoc_partition"} {
   set supply_layer_limit TopMetal2
 }
 
-# signal pins and wires within the level's routing layers
+# signal pins within the level's routing layers
 set limit_number [[$tech findLayer $top_layer_limit] getRoutingLevel]
 set high_pins {}
 dict for {name layer} $port_layer {
@@ -308,23 +308,10 @@ dict for {name layer} $port_layer {
     lappend high_pins $name
   }
 }
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit_number} {
-      incr high_wires
-    }
-  }
-}
-result routing_layers [expr {[llength $high_pins] == 0 && $high_wires == 0}] \
-  "signal pins and wires up to $top_layer_limit: pins above [llength $high_pins], wire shapes above $high_wires"
+# Routed wires are held to the same layer by sign-off's routing check ([routing] top_layer), so only
+# the pins are counted here.
+result routing_layers [expr {[llength $high_pins] == 0}] \
+  "signal pins up to $top_layer_limit: pins above [llength $high_pins]"
 
 # supply straps within the level's supply layers
 set supply_limit [[$tech findLayer $supply_layer_limit] getRoutingLevel]
@@ -452,14 +439,18 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL"} {
     continue
   }
-  # a port buffer between the port and the chain is followed one step
+  # port, hold and repair buffers between the port and the chain are followed
   set nets [list $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      foreach other [$inst getITerms] {
-        if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getMTerm] getSigType] eq "SIGNAL"} {
-          lappend nets [$other getNet]
+  for {set index 0} {$index < [llength $nets] && $index < 20} {incr index} {
+    set current [lindex $nets $index]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && $other_net ni $nets && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+            lappend nets $other_net
+          }
         }
       }
     }

@@ -8,39 +8,39 @@ is a strip 10,000 um wide under the matrix: four hardened partitions (`eoc_parti
 cells and 3 SRAMs each) and a top (`eoc_top`) with the final concentrator, output formatter, window
 generator, hit counters and an APB3 register slave.
 
-![placed partition](runs/eoc_partition_place.png)
+![routed partition](runs/eoc_partition_final.png)
 
-*The placed partition (2,480 x 635.04 um) at commit 2dfb8ca: the scan buffer and the two first-level
-barrel banks along the south edge, pins facing north (run 9 in runs/README.rst).*
+*The routed partition (2,480 x 635.04 um) after its ECO, at commit e6bdfbc: the scan buffer and the two
+first-level barrel banks along the south edge, pins facing north (run 16 in runs/README.rst).*
 
-**Status: not signed off.** Both levels are placed at full size on their designed floorplans and the
-partition has a clock tree; the top's tree, routing, GDS and the full `signoff` run are not done yet. `signoff/pending` lists the known misses.
+**Status: not signed off.** Both levels have been carried through clock tree, routing and ECO to GDS
+(the top's GDS from this pass is described in `runs/first_pass.rst`), and `signoff run` was run on the
+partition in full and on the top in part. `signoff/pending` lists every miss with its figure. The RTL
+is frozen at commit 64d891b: from there on an RTL change needs a reason from a report, a review or a
+failing test, recorded in `runs/`.
 
 ## Targets and results
 
-Figures come from the commit named in the last column, built from an empty build folder; the runs are
-described in `runs/`, the last one in `runs/committed.rst`.
+Figures come from the commit named in the last column; the runs are described in `runs/`, this pass in
+`runs/first_pass.rst`. Sign-off figures are those of `signoff run`, with parasitics extracted from the
+routed layout.
 
 | target | specification | measured | where, commit |
 |---|---|---|---|
-| readout clock, setup at slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition -0.019 ns placed, -0.187 ns at global route (reset recovery only); top +0.189 ns placed, +0.022 ns at global route; ideal clocks | placement, 2dfb8ca |
-| hold at fast corner (1.32 V, -40 C) | slack >= 0 | partition +0.022 ns after its clock tree (setup -0.005 ns), placement parasitics; top -0.20 ns at SRAM inputs with ideal clocks, no tree yet | clock tree e4f4338; placement 2dfb8ca |
-| pixels per cycle | >= 1004 | 1008.6 | bench workload, 2dfb8ca |
-| output words per cycle | >= 0.98 | 1.00 | bench workload, 2dfb8ca |
-| latency, capture to first output word | <= 20 cycles | 16 | bench latency, 2dfb8ca |
-| partition cells | about 18,000 | 17,125 without buffers and ties (BARREL_DEPTH 12) | synthesis, 2dfb8ca |
-| top cells | about 11,000 | 7,544 own without buffers and ties, plus 1,488 north strip buffers | synthesis, 2dfb8ca |
-| utilization, partition | 52% | 46.0% placed, in a core sized for 52% after tree and repair | scripts/check_floorplan.tcl, 2dfb8ca |
-| utilization, top strip | 54% | 20.2% placed: missed, listed in signoff/pending (DR-12) | scripts/check_floorplan.tcl, 2dfb8ca |
-| channels between partitions | <= 20 um | 20 um | scripts/check_floorplan.tcl, 2dfb8ca |
-| static IR drop | <= 1.5% per level | not run | |
-| cells outside the approved list | 0 | 0 in the synthesized netlists and placed databases of both levels; final netlists not built yet | scripts/audit_cells.tcl, 2dfb8ca |
-| bench, coverage, mutants | pass | pass: 12 runs; lines and branches 100%; mutants caught 100% of 30 and of 20 in control logic | signoff --only, 7d04a78 |
-| sign-off | SIGNOFF PASS per level | not run in full: no clock tree, routing or GDS yet | |
-
-The last RTL change, at 1fba764, added a two-flop synchronizer to the configuration crossing in the
-top. The bench, coverage and mutants were run again on it (1008.5 pixels per cycle, 1.00 words per
-cycle, latency 16, 100% of mutants caught); the top was not synthesized or placed again after it.
+| readout clock, setup at slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.18 ns (flow's extraction after the ECO) | partition run 16, e6bdfbc |
+| hold at fast corner (1.32 V, -40 C) | slack >= 0 | partition +0.014 ns (flow's extraction after the ECO) | partition run 16, e6bdfbc |
+| pixels per cycle | >= 1004 | 1009 | bench workload, 64d891b |
+| output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, 64d891b |
+| latency, capture to first output word | <= 20 cycles | 16 | bench latency, 64d891b |
+| partition cells | about 18,000 | 17,188 without buffers and ties (BARREL_DEPTH 12), 25,362 placed | synthesis and sign-off, 64d891b |
+| top cells | about 11,000 | 7,543 own without buffers and ties, plus 1,488 north strip buffers | synthesis, 64d891b |
+| utilization, partition | 52% | 51.2% routed | scripts/check_floorplan.tcl, e6bdfbc |
+| utilization, top strip | 54% | 20% placed: missed, listed in signoff/pending (DR-12) | scripts/check_floorplan.tcl, e6bdfbc |
+| channels between partitions | <= 20 um | 20 um | scripts/check_floorplan.tcl, e6bdfbc |
+| static IR drop | <= 1.5% per level | partition 0.078% (first routed partition) | sign-off ir, run 13 |
+| cells outside the approved list | 0 | 0 in the final partition netlist, fillers, ties, clock and hold buffers included | scripts/audit_cells.tcl, e6bdfbc |
+| bench, coverage, mutants | pass | pass: 12 runs; lines and branches 100%; mutants caught 30 of 30 and 20 of 20 in control logic | signoff --only, 64d891b |
+| sign-off | SIGNOFF PASS per level | not reached; see `runs/first_pass.rst` and `signoff/pending` | |
 
 ## Running it
 
@@ -53,8 +53,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants`, places the
-partition and checks it (`scripts/check_placed.sh`, `scripts/check_floorplan.tcl`), and runs
-`signoff run --early` on the placed partition and the synthesized top. From an empty build folder it
+partition and checks it (`scripts/check_placed.sh`, `scripts/check_floorplan.tcl`), runs
+`signoff run --early` on the placed partition and the synthesized top, and runs the reset injection
+bench. From an empty build folder it
 took 19.5 minutes on 15 cores at commit 99ca838. These are partial runs: the design counts as signed off
 only when a full `signoff run` of each level ends in SIGNOFF PASS and the project's own scripts pass.
 
@@ -64,10 +65,18 @@ Other targets:
 |---|---|
 | `make partition-place` | synthesis, floorplan, scan swap, grid, placement with scan stitching, report and picture of the partition |
 | `make partition-cts` | the partition's clock tree with early SRAM clocks, setup and hold repair |
-| `make partition-abstract` | LEF and one Liberty view per corner of the placed partition |
-| `make top-place` | the same for the top, against the partition abstract |
-| `make partition-scan-shift` | shift simulation through every chain of the placed partition |
+| `make partition-groute`, `partition-route` | global routing with repair, then fillers, detailed routing and antenna rounds |
+| `make partition-eco` | timing ECO on the extracted routed partition (`PARTITION_ECO=0` skips it) |
+| `make partition-final`, `partition-gds` | final database, netlist, SPEF per corner, cell audit, and the merged GDS |
+| `make partition-abstract` | LEF and one Liberty view per corner, each in its own session (`ABSTRACT_SOURCE` names the stage) |
+| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-final`, `top-gds` | the same stages for the top, against the partition abstract |
+| `make signoff` | every level rebuilt to GDS, then `signoff run` of both levels and the own scripts below |
+| `make flat-timing` | `scripts/flat_timing.tcl`: the top with the partitions' netlists and SPEF, each mode and corner |
+| `make clock-report` | `scripts/clock_report.tcl`: skew and insertion delay of each level |
+| `make partition-scan-shift` | shift simulation through every chain, with every column select low |
 | `make four-state` | four-state Icarus run of the top RTL: no unknown output after reset |
+| `make reset-injection` | Icarus run that forces unknown and mixed bits into both handshakes after resets |
+| `make pictures` | pictures of the routed levels |
 | `make model` | the Murphi models of the time-ordered merge (outside CI) |
 | `tb/run.sh [test ...]` | the bench's runs in Verilator |
 
