@@ -27,6 +27,7 @@ no.   level           run                                          stage       W
 15    eoc_top         repair rounds, antenna repair in GR          GR          -1.406      -5.199     +0.015    0            n/a       [6]
 16    eoc_partition   second route, ECO, full sign-off             extracted   +0.178      0          +0.014    0            507,665   [6]
 17    eoc_top         last electrical repair, antennas in route    GR          -0.194      -2.473     +0.030    0            n/a       [6]
+18    eoc_top         routed, sign-off against routed views        extracted   -0.623      -1.399     -0.070    0            379,273   [6]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -39,4 +40,5 @@ Records:
 6. ``first_pass.rst``: both levels to GDS, the ECO and the first full sign-off of the partition.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
-``flow/report_place.tcl``, and ``eoc_partition_final.png`` (run 16), written by ``flow/picture.tcl``.
+``flow/report_place.tcl``, and ``eoc_partition_final.png`` (run 16) and ``eoc_top_final.png`` (run 18), written by
+``flow/picture.tcl`` at ``e6bdfbc``.

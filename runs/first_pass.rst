@@ -92,7 +92,7 @@ A last ``repair_design`` with the 1,000 um wire limit now follows the repair rou
 the detailed route stage, which already repairs and routes again in up to three rounds.
 
 Partition routed again, ECO and second sign-off (run 16)
--------------------------------------------------------
+--------------------------------------------------------
 
 The partition was built again from placement at ``4270f9c`` with the port buffers, then routed and
 put through the ECO stage (``flow/eco.tcl``, run here with a working copy from before its last change,
@@ -133,3 +133,72 @@ early, and the cell audit in ``flow/final.tcl`` passed. The floorplan script's w
 to run on a routed database (a ``dbWire`` method that this OpenROAD lacks), so routed wires are left to
 sign-off's routing check, and its scan chain trace now follows chains of buffers, which hold repair
 had put between two ports and their chains.
+
+Top routed, first sign-off (run 18)
+-----------------------------------
+
+The top was placed again at ``4270f9c`` (the port-buffer change reaches both levels), its clock tree
+built against the partition's clock-tree views, and routed at ``e6bdfbc``. Global routing reached
+-0.194 ns with no overflow (run 17). Detailed routing left no marker, and 47 antenna nets after the
+first route took two diode rounds (2,022 diodes, the 1,915 beside the partition pins included). The
+flow's own extraction::
+
+   extracted                setup WNS -0.624 ns, TNS -9.929 ns (slow); hold WNS -0.042 ns, TNS -0.318 ns (fast)
+   audit_cells: build/eoc_top/9_final.odb, 145639 approved cell instances, 6 allowed macro instances
+   AUDIT PASS
+
+The partition's views were then written again from its routed database (insertion 2.32 ns at the
+slow corner, against 1.98 ns from the clock-tree database that the top's tree was balanced to) and the
+top was signed off against them. The run left out ``drc``, ``lvs``, ``gatesim``, ``rtl``, ``bench``,
+``coverage`` and ``mutants``: the last three ran in CI on the same RTL, and the others did not fit in
+this pass (the partition's DRC deck alone took 73 minutes on a sixth of the top's area)::
+
+   PASS  equiv        6 of 6 items passed, 98 s
+   FAIL  structure    5 of 6 items passed, 27 s
+           fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": pready
+   FAIL  crossings    1 of 2 items passed, 40 s
+           fail unlisted/func: 490 crossings with no [[crossing]] entry
+   FAIL  electrical   7 of 19 items passed, 142 s
+           fail slew/func/slow_1p08V_125C: 293 pins over; worst u_output_formatter.u_buffer_odd.u_macro/A_BM[31] 6.121 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst wire7810/X 378.8 fF (at most 300), wire8893/X 311.9 fF (at most 300)
+   FAIL  slack        29 of 36 items passed, 142 s
+           fail setup/func/slow_1p08V_125C: -0.62346 ns (at least 0), g_stream[0].u_receiver.head_data_o[30]$_DFF_PN0_/Q to merged_word[9]$_DFF_PN0_/D; 5 of 7972 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.069881 ns (at least 0), col_data_i[691] to u_partition2/col_data_i[179]; 389 of 7491 endpoints miss
+   FAIL  routing      5 of 6 items passed, 434 s
+           fail shorts: 4 shorts: VDD to the obstruction of u_partition0 on Metal1 at 1249.840 226.910 um, ...
+   PASS  power        4 of 4 items passed, 466 s
+   FAIL  ir           1 of 2 items passed, 620 s
+           fail drop/VDD: 7.9516 % (at most 1.5), 95.4 mV at clkbuf_4_12_0_clk_regs (6400.56, 226.292)
+
+``pready`` is tied high by design and is now listed under ``[[allow]]``, and the crossings are listed
+as the plan's crossing table gives them (synchronizers, reset synchronizers, and the transfer and
+holding registers as qualified data). A run of ``--only structure,crossings`` then passed both.
+
+The VDD drop is worst right under partition 2, on the same edge as the shorts, while VSS passes from
+the same 20 south feed points. It was not traced further in this pass. The shorts lie where the top's Metal1 rails meet the south edge of each partition, whose abstract
+blocks Metal1 over its whole outline. The top's grid or rows must stop short of the partitions there.
+The hold misses are at the north column inputs, which meet a strip buffer and then the partition's
+own input arcs from the routed views. The top's tree was balanced to the clock-tree views, 0.34 ns
+short of the routed partition's insertion, and after routing the partition clock pins spread over
+0.245 ns (2.714 to 2.959 ns at the slow corner).
+
+Own scripts on the routed top:
+
+============================================  ==============================================================
+script                                        result
+============================================  ==============================================================
+``scripts/flat_timing.tcl`` func slow         FAIL: setup -0.623 ns, 11 endpoints, worst across a partition boundary -0.372 ns
+``scripts/flat_timing.tcl`` func fast         FAIL: hold -0.087 ns, 1,924 endpoints
+``scripts/flat_timing.tcl`` scan_shift slow   PASS: setup +2.807 ns
+``scripts/flat_timing.tcl`` scan_shift fast   FAIL: hold -0.087 ns, the same partition-input paths
+``scripts/clock_report.tcl``                  clk registers 4.808 ns mean, 0.762 ns spread (slow); partitions 0.09 to 0.33 ns later than the top's mean
+``scripts/check_floorplan.tcl`` (final)       PASS, utilization 23.9% listed open (DR-12)
+``scripts/scan_shift.py`` (top)               PASS: every chain, partitions as their final netlists, no select high in 2,466 cycles
+cell audit (``flow/final.tcl``)               PASS, 145,639 instances
+============================================  ==============================================================
+
+The flat timing sessions print OpenSTA warnings about an object named NULL at their first line, which
+were not traced, so the script's handling of an empty optional variable is a known weakness.
+
+Not done in this pass: the top's ECO, DRC and LVS runs of the top, a second top build against the
+routed partition's views, and re-balancing the trunk after routing.

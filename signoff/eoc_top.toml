@@ -111,3 +111,44 @@ hold = { scan_en_i = 0, test_mode_i = 0 }
 ports = ["scan_in_i*", "scan_out_o*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties the outputs low"
+
+[[allow]]
+what = "constant_output"
+names = ["pready"]
+reason = "the APB slave answers every access in its first access cycle, so pready is tied high (Interface specification, APB protocol)"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.acknowledge_q", "u_config_crossing.request_q", "u_snapshot_crossing.acknowledge_q", "u_snapshot_crossing.request_q"]
+reason = "request and acknowledge of the configuration load and the counter snapshot, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_load_reset_sync.meta_q", "u_load_reset_sync.sync_q", "u_readout_reset_sync.meta_q", "u_readout_reset_sync.sync_q"]
+modes = ["func"]
+reason = "readout reset pin, asserted asynchronously and released through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.meta_q", "u_apb_reset_sync.sync_q", "u_holding_reset_sync.meta_q", "u_holding_reset_sync.sync_q", "u_load_reset_sync.meta_q", "u_load_reset_sync.sync_q"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_readout_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the synchronized readout reset sets the readout-reset status synchronizer in pclk asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.length_transfer_q", "u_config_crossing.control_transfer_q", "u_config_crossing.g_mask[*].mask_transfer_q"]
+reason = "configuration transfer registers, held from the load until the acknowledge has fallen; the shadow registers take them under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot_crossing.g_partition[*].hit_holding_q", "u_snapshot_crossing.g_partition[*].overflow_holding_q"]
+reason = "counter holding registers, held from the copy until the request has fallen; the readable registers take them under the synchronized acknowledge"

@@ -14,10 +14,18 @@ generator, hit counters and an APB3 register slave.
 first-level barrel banks along the south edge, pins facing north (run 16 in runs/README.rst).*
 
 **Status: not signed off.** Both levels have been carried through clock tree, routing and ECO to GDS
-(the top's GDS from this pass is described in `runs/first_pass.rst`), and `signoff run` was run on the
-partition in full and on the top in part. `signoff/pending` lists every miss with its figure. The RTL
+(`runs/first_pass.rst`), and `signoff run` was run on the partition in full and on the top without
+its DRC, LVS and gate-level checks. `signoff/pending` lists every miss with its figure. The RTL
 is frozen at commit 64d891b: from there on an RTL change needs a reason from a report, a review or a
 failing test, recorded in `runs/`.
+
+`make signoff` rebuilds both levels to GDS and runs the command and the project's own scripts, but it
+was not run end to end in this pass: the levels were built stage by stage, the top against the
+partition's clock-tree views, and the scripts were run one by one on the routed databases. Their
+results are in `runs/first_pass.rst`: the scan shift through every chain and the four-state run pass
+at both levels, the floorplan script passes with the top strip's utilization open, the cell audit
+passes, and the flat timing of the top with the partitions' netlists and parasitics fails on the same
+paths as sign-off.
 
 ## Targets and results
 
@@ -27,20 +35,20 @@ routed layout.
 
 | target | specification | measured | where, commit |
 |---|---|---|---|
-| readout clock, setup at slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.18 ns (flow's extraction after the ECO) | partition run 16, e6bdfbc |
-| hold at fast corner (1.32 V, -40 C) | slack >= 0 | partition +0.014 ns (flow's extraction after the ECO) | partition run 16, e6bdfbc |
+| readout clock, setup at slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition passes at sign-off after the ECO (flow's extraction +0.178 ns); top -0.623 ns at sign-off, listed in signoff/pending | runs 16 and 18, e6bdfbc |
+| hold at fast corner (1.32 V, -40 C) | slack >= 0 | partition passes at sign-off (flow's extraction +0.014 ns); top -0.070 ns at north column inputs, listed | runs 16 and 18, e6bdfbc |
 | pixels per cycle | >= 1004 | 1009 | bench workload, 64d891b |
 | output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, 64d891b |
 | latency, capture to first output word | <= 20 cycles | 16 | bench latency, 64d891b |
 | partition cells | about 18,000 | 17,188 without buffers and ties (BARREL_DEPTH 12), 25,362 placed | synthesis and sign-off, 64d891b |
 | top cells | about 11,000 | 7,543 own without buffers and ties, plus 1,488 north strip buffers | synthesis, 64d891b |
 | utilization, partition | 52% | 51.2% routed | scripts/check_floorplan.tcl, e6bdfbc |
-| utilization, top strip | 54% | 20% placed: missed, listed in signoff/pending (DR-12) | scripts/check_floorplan.tcl, e6bdfbc |
+| utilization, top strip | 54% | 23.9% routed: missed, listed in signoff/pending (DR-12) | scripts/check_floorplan.tcl, e6bdfbc |
 | channels between partitions | <= 20 um | 20 um | scripts/check_floorplan.tcl, e6bdfbc |
-| static IR drop | <= 1.5% per level | partition 0.078% (first routed partition) | sign-off ir, run 13 |
-| cells outside the approved list | 0 | 0 in the final partition netlist, fillers, ties, clock and hold buffers included | scripts/audit_cells.tcl, e6bdfbc |
+| static IR drop | <= 1.5% per level | partition passes (0.078% on the first routed partition); top VDD 7.95% from 20 south feed points, listed | sign-off ir, runs 13, 16 and 18 |
+| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | scripts/audit_cells.tcl, e6bdfbc |
 | bench, coverage, mutants | pass | pass: 12 runs; lines and branches 100%; mutants caught 30 of 30 and 20 of 20 in control logic | signoff --only, 64d891b |
-| sign-off | SIGNOFF PASS per level | not reached; see `runs/first_pass.rst` and `signoff/pending` | |
+| sign-off | SIGNOFF PASS per level | not reached: the partition misses one capacitance limit; the top misses setup, hold, slew, capacitance, IR drop and has four supply shorts, and its DRC and LVS were not run | runs 16 and 18, e6bdfbc |
 
 ## Running it
 
@@ -56,7 +64,7 @@ It runs `signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,muta
 partition and checks it (`scripts/check_placed.sh`, `scripts/check_floorplan.tcl`), runs
 `signoff run --early` on the placed partition and the synthesized top, and runs the reset injection
 bench. From an empty build folder it
-took 19.5 minutes on 15 cores at commit 99ca838. These are partial runs: the design counts as signed off
+took 26 minutes from a fresh clone with an empty HOME at commit e6bdfbc, beside other runs. These are partial runs: the design counts as signed off
 only when a full `signoff run` of each level ends in SIGNOFF PASS and the project's own scripts pass.
 
 Other targets:
