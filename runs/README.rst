@@ -25,7 +25,7 @@ no.   level           run                                          stage       W
 13    eoc_partition   first route, full sign-off                   extracted   -0.124      -0.143     -0.022    0            507,199   [6]
 14    eoc_top         partition's layer adjustments                GR          n/a         n/a        n/a       34           n/a       [6]
 15    eoc_top         repair rounds, antenna repair in GR          GR          -1.406      -5.199     +0.015    0            n/a       [6]
-16    eoc_partition   second route, ECO, full sign-off             extracted   +0.178      0          +0.014    0            507,665   [6]
+16    eoc_partition   second route, ECO, full sign-off             extracted   +0.177      0          +0.014    0            508,140   [6]
 17    eoc_top         last electrical repair, antennas in route    GR          -0.194      -2.473     +0.030    0            n/a       [6]
 18    eoc_top         routed, sign-off against routed views        extracted   -0.623      -1.399     -0.070    0            379,273   [6]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======

@@ -95,8 +95,11 @@ Partition routed again, ECO and second sign-off (run 16)
 --------------------------------------------------------
 
 The partition was built again from placement at ``4270f9c`` with the port buffers, then routed and
-put through the ECO stage (``flow/eco.tcl``, run here with a working copy from before its last change,
-which re-reads the extraction after each repair and was committed in ``e6bdfbc``). Global routing
+put through the ECO stage. Two scripts ran as working copies that differ from their committed form:
+``flow/global_route.tcl`` already left antennas to the detailed route but still wrote an antenna
+report at its end, and ``flow/eco.tcl`` did not yet re-read the extraction after each repair. Both
+were committed in ``e6bdfbc``, so a rebuild from that commit runs the partition's global route and
+ECO again. Global routing
 reached +0.052 ns with no overflow. Detailed routing left no marker, and 26 antenna nets after the
 first route were closed by one diode round (34 diodes). From ``8_eco.log`` and ``9_final.log``::
 
@@ -109,11 +112,20 @@ first route were closed by one diode round (34 diodes). From ``8_eco.log`` and `
 
 ``signoff run signoff/eoc_partition.toml --record`` on this database::
 
-   PASS  slack        36 of 36 items passed, 1251 s
-   PASS  lvs          11 of 11 items passed, 1353 s
    PASS  routing      6 of 6 items passed, 786 s
    FAIL  electrical   17 of 19 items passed, 1250 s
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst input11250/X 311.8 fF (at most 300)
+   PASS  slack        36 of 36 items passed, 1251 s
+   PASS  lvs          11 of 11 items passed, 1353 s
+   PASS  rtl          6 of 6 items passed, 1427 s
+   PASS  ir           2 of 2 items passed, 1911 s
+   PASS  gatesim      2 of 2 items passed, 2428 s
+   PASS  drc          3 of 3 items passed, 3382 s
+   PASS  mutants      2 of 2 items passed, 3383 s
+   figures: ... cell_area_um2=5.0814e+05 wire_length_um=1.8771e+06 power_mw=12.524 period_ns=7.5 setup_slack_ns=0.17735 hold_slack_ns=0.014186
+   SIGNOFF FAIL eoc_partition (not signed off): 27 passed; failed: electrical
+
+With the capacitance miss now listed in ``signoff/pending`` the same result reads SIGNOFF OPEN.
 
 =====================================  ==============  ==============
 partition at sign-off                  run 13          run 16
@@ -122,7 +134,7 @@ setup, func, slow                      -0.124 ns       passes
 hold, func, fast                       -0.022 ns       passes
 capacitance misses                     4 SRAM pins     1 input buffer
 ports without a buffer                 4               0
-gate-level runs                        fail            see below
+gate-level runs                        fail            pass
 =====================================  ==============  ==============
 
 The own scripts on this database: ``scripts/scan_shift.py`` shifted every chain with no column select
@@ -169,6 +181,19 @@ this pass (the partition's DRC deck alone took 73 minutes on a sixth of the top'
    PASS  power        4 of 4 items passed, 466 s
    FAIL  ir           1 of 2 items passed, 620 s
            fail drop/VDD: 7.9516 % (at most 1.5), 95.4 mV at clkbuf_4_12_0_clk_regs (6400.56, 226.292)
+   FAIL  clocks       14 of 16 items passed, 689 s
+           fail slew/func/typ_1p20V_25C: 221.32 ps (at most 150), u_output_formatter.written_pointer_q[5]$_DFF_PN0_/CLK; 24 of 3150 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail eoc_partition: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR goals        0 of 3 items passed, 0 s
+           error bench_pixels_per_cycle: this run measured no figure bench_pixels_per_cycle; ...
+   figures: ... cell_area_um2=3.7927e+05 wire_length_um=1.9382e+06 power_mw=18.008 period_ns=7.5 setup_slack_ns=-0.62346 hold_slack_ns=-0.14145
+   SIGNOFF FAIL eoc_top (not signed off): 14 passed; failed: structure, crossings, routing, ir, slack, clocks, electrical, levels, goals
+
+``levels`` failed because the partition's own run had not ended when the top's run began, and that
+run fails its electrical check in any case. ``goals`` could not judge the bench figures, which a run
+without ``bench`` does not measure; CI measures them on the same RTL (1009 pixels, 1.00 words per
+cycle, latency 16).
 
 ``pready`` is tied high by design and is now listed under ``[[allow]]``, and the crossings are listed
 as the plan's crossing table gives them (synchronizers, reset synchronizers, and the transfer and

@@ -48,7 +48,7 @@ routed layout.
 | static IR drop | <= 1.5% per level | partition passes (0.078% on the first routed partition); top VDD 7.95% from 20 south feed points, listed | sign-off ir, runs 13, 16 and 18 |
 | cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | scripts/audit_cells.tcl, e6bdfbc |
 | bench, coverage, mutants | pass | pass: 12 runs; lines and branches 100%; mutants caught 30 of 30 and 20 of 20 in control logic | signoff --only, 64d891b |
-| sign-off | SIGNOFF PASS per level | not reached: the partition misses one capacitance limit; the top misses setup, hold, slew, capacitance, IR drop and has four supply shorts, and its DRC and LVS were not run | runs 16 and 18, e6bdfbc |
+| sign-off | SIGNOFF PASS per level | not reached: the partition misses one capacitance limit (SIGNOFF OPEN with it listed); the top misses setup, hold, slew, capacitance, clock slew and IR drop and has four supply shorts, and its DRC, LVS and gate-level checks were not run | runs 16 and 18, e6bdfbc |
 
 ## Running it
 
