@@ -13,11 +13,11 @@ FORCE:
 # content stamps
 # A stage depends on the stamp of its inputs. The stamp is rewritten only when the hash of the
 # input files and of the settings named in $(1) changes, so a touched but unchanged file reruns nothing.
+# The temporary file carries the shell's process number, so that two makes side by side do not race.
 define content_stamp
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@echo "settings: $(1)" >> $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; echo "settings: $(1)" >> $$new; \
+if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # $(1) log file, $(2) command; the tail of the log is shown when the command fails

@@ -750,8 +750,11 @@ The band is 59 rows (223.02 um): 39 rows for a bank and its halo and 20 more abo
 rows left too little routing across the banks, where about 300 nets (column masks, formatter buses and
 the partition streams) cross towards the centre; global routing overflowed by 13,465, 5,983 and 915
 with 8, 12 and 16 rows above the banks, and by 19 with 20. The two rows above each bank's halo carry a
-soft placement blockage for the registers at the bank pins and their hold buffers. With the partition
-height above, the top die is 10,000 x 880.74 um.
+soft placement blockage for the registers at the bank pins and their hold buffers. The band's last row,
+whose upper edge meets the partitions' south edge, holds no cells and no rails: its Metal1 VDD rail ran
+into the partitions' obstructions (four shorts in run 18) and was cut under each partition, which left
+that row's cells fed from the channels only (7.95% VDD drop in run 18). With the partition height above,
+the top die is 10,000 x 880.74 um.
 
 The south pins east of the banks are ``ser_data_o``, ``ser_valid_o``, ``ser_ready_i``, ``rst_n`` and
 ``window_strobe_i``. West of them are ``pclk``, ``presetn``, the APB port, ``scan_en_i``,

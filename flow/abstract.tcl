@@ -2,7 +2,7 @@ source flow/common.tcl
 
 set view $::env(ABSTRACT_VIEW)
 set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "5_place"}]
-set abstract_dir $build_dir/abstract
+set abstract_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$build_dir/abstract"}]
 file mkdir $abstract_dir
 
 # typical views beside the flow's two corners

@@ -25,7 +25,8 @@ foreach master $sram_masters {
   dict lappend macro_libs fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 if {$level eq "eoc_top"} {
-  set abstract_dir build/eoc_partition/abstract
+  # the top's placement reads views of the placed partition, its later stages those of the routed one
+  set abstract_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "build/eoc_partition/abstract"}]
   lappend macro_lefs $abstract_dir/eoc_partition.lef
   dict lappend macro_libs slow $abstract_dir/eoc_partition_slow.lib
   dict lappend macro_libs fast $abstract_dir/eoc_partition_fast.lib

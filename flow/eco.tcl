@@ -117,6 +117,16 @@ proc buffer_hold_endpoints {margin} {
       lappend pins [$path_end pin]
     }
     foreach pin $pins {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || [string match *dbBTerm* $db_pin]} {
+        puts "no hold buffer at [get_full_name $pin]: a port"
+        continue
+      }
+      set db_net [$db_pin getNet]
+      if {$db_net ne "NULL" && [$db_net isDoNotTouch]} {
+        puts "no hold buffer at [get_full_name $pin]: its net [$db_net getName] is dont_touch"
+        continue
+      }
       if {[endpoint_slack $pin] < 0.5e-9} {
         puts "no hold buffer at [get_full_name $pin]: setup slack [ns [endpoint_slack $pin]] ns"
         continue
@@ -148,6 +158,16 @@ foreach inst [$block getInsts] {
   dict set connections [$inst getName] [cell_nets $inst]
 }
 global_route -start_incremental
+
+# electrical limits on the extracted wires
+# Global routing repairs slew and capacitance with margins on its estimates, yet one input buffer of
+# the partition extracted 311.8 fF against the 300 fF limit (run 16), so the limits are repaired
+# again on the extraction before timing.
+puts "electrical before repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
+repair_design -slew_margin 10 -cap_margin 10
+restore_parasitics
+puts "electrical after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
+report_slack "electrical repair"
 
 # setup
 # The reroute of the changed nets moves slack by up to a few tens of ps, so setup is repaired to

@@ -57,7 +57,25 @@ foreach bterm [$block getBTerms] {
   puts "input buffer added on [$bterm getName]"
 }
 
-# the scan outputs were joined to their chains' last flops after buffer_ports
+# Each tie load gets its own tie cell before the output ports are buffered. The top's pready is tied
+# high, and its buffer went in at the driver of the one tie-high net, so that it drove all 291 tie-high
+# loads (the output buffers' A_BM pins among them) over 1.6 mm. Sign-off measured a 6.1 ns slew there,
+# which the flow's timer, taking the net as constant, did not repair.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      error "tie cell [$inst getName] still drives [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}] loads on [$net getName]"
+    }
+  }
+}
+
+# the scan outputs were joined to their chains' last flops after buffer_ports, and a port driven by a
+# tie cell meets no buffer either
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
@@ -80,8 +98,6 @@ if {[info exists ::env(MAX_WIRE_LENGTH)]} {
   lappend repair_args -max_wire_length $::env(MAX_WIRE_LENGTH)
 }
 repair_design {*}$repair_args
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
 
 # repair_design builds fanout trees from chains of the smallest buffer, which left the reset tree
 # nine stages and 4 ns deep against the 3.7 ns that its input delay leaves, so timing repair sizes it

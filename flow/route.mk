@@ -47,7 +47,7 @@ $(PARTITION_DIR)/8_eco.stamp: $(PARTITION_DIR)/8_route.odb $(PARTITION_ROUTE_SPE
 
 $(PARTITION_DIR)/8_eco.odb: $(PARTITION_DIR)/8_eco.stamp
 	$(call run_logged,$(PARTITION_DIR)/8_eco.log,$(PARTITION_ENV) $(OPENROAD) flow/eco.tcl)
-	@grep -E "^(routed|setup repair|sizing|sized|hold repair|hold buffers|repaired|eco:|router markers|antenna violations|eco routed)" \
+	@grep -E "^(routed|electrical|setup repair|sizing|sized|hold repair|hold buffers|repaired|eco:|router markers|antenna violations|eco routed)" \
 	  $(PARTITION_DIR)/8_eco.log
 
 $(PARTITION_DIR)/9_final.stamp: $(PARTITION_DIR)/$(PARTITION_ROUTED).odb $(PARTITION_SDC) flow/final.tcl flow/parasitics.tcl \

@@ -1,7 +1,7 @@
 # sign-off of both levels
-# Every level is rebuilt to GDS, the top against views of the routed partition, then the command and
-# the project's own scripts run. Each step runs even when an earlier one fails, and the target fails
-# at the end if any did.
+# Every level is rebuilt to GDS, the top placed against views of the placed partition and carried on
+# from its clock tree against views of the routed one, then the command and the project's own scripts
+# run. Each step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_DIR := build/signoff
 
 signoff-build:

@@ -1,12 +1,20 @@
-# partition abstract
-# The views come from the placed partition until the routed one exists (ABSTRACT_SOURCE).
-ABSTRACT_SOURCE ?= 5_place
+# partition abstracts
+# The top is placed against views of the placed partition (ideal clocks on both sides), and its clock
+# tree, routing and sign-off use views of the routed partition (ABSTRACT_SOURCE), so that the top can be
+# placed while the partition is routed. Both LEF views must be equal, since the top's database keeps the
+# placement one; the clock tree stage checks that.
+ABSTRACT_SOURCE ?= 9_final
 ABSTRACT_DIR := $(PARTITION_DIR)/abstract
 ABSTRACT_LIBS := $(foreach corner,slow fast typ,$(ABSTRACT_DIR)/$(PARTITION)_$(corner).lib)
 ABSTRACT := $(ABSTRACT_DIR)/$(PARTITION).lef $(ABSTRACT_LIBS)
-ABSTRACT_ENV = $(PARTITION_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
+ABSTRACT_ENV = $(PARTITION_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR)
+PLACE_ABSTRACT_DIR := $(PARTITION_DIR)/abstract_place
+PLACE_ABSTRACT_LIBS := $(foreach corner,slow fast typ,$(PLACE_ABSTRACT_DIR)/$(PARTITION)_$(corner).lib)
+PLACE_ABSTRACT := $(PLACE_ABSTRACT_DIR)/$(PARTITION).lef $(PLACE_ABSTRACT_LIBS)
+PLACE_ABSTRACT_ENV = $(PARTITION_ENV) ABSTRACT_SOURCE=5_place ABSTRACT_DIR=$(PLACE_ABSTRACT_DIR)
 
 partition-abstract: $(ABSTRACT)
+partition-place-abstract: $(PLACE_ABSTRACT)
 
 $(ABSTRACT_DIR)/abstract.stamp: $(PARTITION_DIR)/$(ABSTRACT_SOURCE).odb $(PARTITION_SDC) flow/abstract.tcl \
   $(COMMON_TCL) $(APPROVED) FORCE
@@ -20,14 +28,26 @@ $(ABSTRACT_DIR)/$(PARTITION)_%.lib: $(ABSTRACT_DIR)/abstract.stamp
 $(ABSTRACT_DIR)/$(PARTITION).lef: $(ABSTRACT_DIR)/abstract.stamp $(ABSTRACT_LIBS)
 	$(call run_logged,$(ABSTRACT_DIR)/lef.log,$(ABSTRACT_ENV) ABSTRACT_VIEW=lef $(OPENROAD) flow/abstract.tcl)
 
+$(PLACE_ABSTRACT_DIR)/abstract.stamp: $(PARTITION_DIR)/5_place.odb $(PARTITION_SDC) flow/abstract.tcl \
+  $(COMMON_TCL) $(APPROVED) FORCE
+	$(call content_stamp,5_place)
+
+$(PLACE_ABSTRACT_DIR)/$(PARTITION)_%.lib: $(PLACE_ABSTRACT_DIR)/abstract.stamp
+	$(call run_logged,$(PLACE_ABSTRACT_DIR)/$*.log,$(PLACE_ABSTRACT_ENV) ABSTRACT_VIEW=$* $(OPENROAD) flow/abstract.tcl)
+
+$(PLACE_ABSTRACT_DIR)/$(PARTITION).lef: $(PLACE_ABSTRACT_DIR)/abstract.stamp $(PLACE_ABSTRACT_LIBS)
+	$(call run_logged,$(PLACE_ABSTRACT_DIR)/lef.log,$(PLACE_ABSTRACT_ENV) ABSTRACT_VIEW=lef $(OPENROAD) flow/abstract.tcl)
+
 # top
 # The partition is a black box with its ports from the RTL. Slang still resolves the modules inside
 # it, so the top reads every RTL file.
 TOP := eoc_top
 TOP_DIR := build/$(TOP)
-TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR)
+TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR)
+TOP_PLACE_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) ABSTRACT_DIR=$(PLACE_ABSTRACT_DIR)
 TOP_RTL := rtl/eoc_pkg.sv $(filter-out rtl/eoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := constraints/$(TOP)_func.sdc
+TOP_PLACE_INPUTS := $(TOP_SDC) $(COMMON_TCL) $(APPROVED) $(PLACE_ABSTRACT)
 TOP_INPUTS := $(TOP_SDC) $(COMMON_TCL) $(APPROVED) $(ABSTRACT)
 
 top-synth: $(TOP_DIR)/1_synth.v
@@ -44,24 +64,24 @@ $(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth_first_stages.txt &: $(TOP_DIR)/1_synth.s
 	  CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) SYNTH_BLACKBOXES=$(PARTITION) yosys -c flow/synth.tcl)
 	@cat $(TOP_DIR)/1_synth.rpt
 
-$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v flow/top/floorplan.tcl $(TOP_INPUTS) FORCE
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v flow/top/floorplan.tcl $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
-	$(call run_logged,$(TOP_DIR)/2_floorplan.log,$(TOP_ENV) $(OPENROAD) flow/top/floorplan.tcl)
+	$(call run_logged,$(TOP_DIR)/2_floorplan.log,$(TOP_PLACE_ENV) $(OPENROAD) flow/top/floorplan.tcl)
 
 $(TOP_DIR)/3_scan.stamp: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/1_synth_first_stages.txt flow/scan_replace.tcl \
-  $(TOP_INPUTS) FORCE
+  $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp)
 
 $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_scan.stamp
-	$(call run_logged,$(TOP_DIR)/3_scan.log,$(TOP_ENV) $(OPENROAD) flow/scan_replace.tcl)
+	$(call run_logged,$(TOP_DIR)/3_scan.log,$(TOP_PLACE_ENV) $(OPENROAD) flow/scan_replace.tcl)
 
-$(TOP_DIR)/4_pdn.stamp: $(TOP_DIR)/3_scan.odb flow/top/pdn.tcl $(TOP_INPUTS) FORCE
+$(TOP_DIR)/4_pdn.stamp: $(TOP_DIR)/3_scan.odb flow/top/pdn.tcl $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp)
 
 $(TOP_DIR)/4_pdn.odb: $(TOP_DIR)/4_pdn.stamp
-	$(call run_logged,$(TOP_DIR)/4_pdn.log,$(TOP_ENV) $(OPENROAD) flow/top/pdn.tcl)
+	$(call run_logged,$(TOP_DIR)/4_pdn.log,$(TOP_PLACE_ENV) $(OPENROAD) flow/top/pdn.tcl)
 
 # The density that place.tcl derives from the cells' share of the rows (0.27 here) spreads the merge
 # logic along the band, where nets of 1 to 2 mm detoured through the north strip at global route.
@@ -71,22 +91,22 @@ TOP_PLACE_DENSITY := 0.6
 TOP_MAX_WIRE_LENGTH := 1000
 
 $(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_pdn.odb $(TOP_DIR)/1_synth_first_stages.txt flow/place.tcl \
-  flow/scan_stitch.tcl $(TOP_INPUTS) FORCE
+  flow/scan_stitch.tcl $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp,$(TOP_PLACE_DENSITY) $(TOP_MAX_WIRE_LENGTH))
 
 $(TOP_DIR)/5_place.odb $(TOP_DIR)/scan_chains.txt &: $(TOP_DIR)/5_place.stamp
-	$(call run_logged,$(TOP_DIR)/5_place.log,$(TOP_ENV) SCAN_STITCH=1 PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	$(call run_logged,$(TOP_DIR)/5_place.log,$(TOP_PLACE_ENV) SCAN_STITCH=1 PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) $(OPENROAD) flow/place.tcl)
 	@grep "^scan:" $(TOP_DIR)/5_place.log
 
-$(TOP_DIR)/5_place_report.stamp: $(TOP_DIR)/5_place.odb flow/report_place.tcl $(TOP_INPUTS) FORCE
+$(TOP_DIR)/5_place_report.stamp: $(TOP_DIR)/5_place.odb flow/report_place.tcl $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp)
 
 $(TOP_DIR)/5_place.rpt: $(TOP_DIR)/5_place_report.stamp
-	$(call run_logged,$(TOP_DIR)/5_place_report.log,$(TOP_ENV) $(OPENROAD) flow/report_place.tcl)
+	$(call run_logged,$(TOP_DIR)/5_place_report.log,$(TOP_PLACE_ENV) $(OPENROAD) flow/report_place.tcl)
 
 $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place_report.stamp
-	$(call run_logged,$(TOP_DIR)/5_place_picture.log,$(TOP_ENV) $(OPENROAD_GUI) flow/report_place.tcl)
+	$(call run_logged,$(TOP_DIR)/5_place_picture.log,$(TOP_PLACE_ENV) $(OPENROAD_GUI) flow/report_place.tcl)
 
 # clock tree, partition trunk, SRAM clock taps and timing repair
 top-cts: $(TOP_DIR)/6_cts.odb
@@ -95,11 +115,13 @@ $(TOP_DIR)/6_cts.stamp: $(TOP_DIR)/5_place.odb flow/top/cts.tcl $(TOP_INPUTS) FO
 	$(call content_stamp)
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.stamp
+	@cmp -s $(PLACE_ABSTRACT_DIR)/$(PARTITION).lef $(ABSTRACT_DIR)/$(PARTITION).lef || \
+	  { echo "the partition's $(ABSTRACT_SOURCE) LEF differs from its placement LEF: place the top again"; exit 1; }
 	$(call run_logged,$(TOP_DIR)/6_cts.log,$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl)
 	@grep -E "^(partition insertion|balance|register arrival|partition clk arrival|sram clock|placed|clock buffers)" \
 	  $(TOP_DIR)/6_cts.log
 
-.PHONY: partition-abstract top-synth top-floorplan top-scan top-pdn top-place top-cts
+.PHONY: partition-abstract partition-place-abstract top-synth top-floorplan top-scan top-pdn top-place top-cts
 
 # routing and final views, with diodes beside the partition pins before global routing
 TOP_FINAL := $(addprefix $(TOP_DIR)/9_final,.odb .def .v _slow.spef _fast.spef _typ.spef)
@@ -124,11 +146,33 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
 	$(call run_logged,$(TOP_DIR)/8_route.log,$(TOP_ENV) $(OPENROAD) flow/detail_route.tcl)
 	@grep -E "^(router markers|antenna violations|routed:)" $(TOP_DIR)/8_route.log
 
-$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb flow/final.tcl flow/parasitics.tcl scripts/audit_cells.tcl $(TOP_INPUTS) FORCE
+# timing and electrical ECO on the extracted parasitics of the detailed route (TOP_ECO=0 skips it)
+TOP_ECO ?= 1
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),8_eco,8_route)
+TOP_ROUTE_SPEF := $(addprefix $(TOP_DIR)/8_route_,slow.spef fast.spef typ.spef)
+
+top-eco: $(TOP_DIR)/8_eco.odb
+
+$(TOP_DIR)/8_route_extract.stamp: $(TOP_DIR)/8_route.odb flow/extract.tcl flow/parasitics.tcl $(TOP_INPUTS) FORCE
 	$(call content_stamp)
 
+$(TOP_ROUTE_SPEF) &: $(TOP_DIR)/8_route_extract.stamp
+	$(call run_logged,$(TOP_DIR)/8_route_extract.log,$(TOP_ENV) ROUTE_STAGE=8_route $(OPENROAD) flow/extract.tcl)
+	@grep -E "^extracted" $(TOP_DIR)/8_route_extract.log
+
+$(TOP_DIR)/8_eco.stamp: $(TOP_DIR)/8_route.odb $(TOP_ROUTE_SPEF) flow/eco.tcl $(TOP_INPUTS) FORCE
+	$(call content_stamp)
+
+$(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco.stamp
+	$(call run_logged,$(TOP_DIR)/8_eco.log,$(TOP_ENV) $(OPENROAD) flow/eco.tcl)
+	@grep -E "^(routed|electrical|setup repair|sizing|sized|hold repair|hold buffers|repaired|eco:|router markers|antenna violations|eco routed)" \
+	  $(TOP_DIR)/8_eco.log
+
+$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/$(TOP_ROUTED).odb flow/final.tcl flow/parasitics.tcl scripts/audit_cells.tcl $(TOP_INPUTS) FORCE
+	$(call content_stamp,$(TOP_ROUTED))
+
 $(TOP_FINAL) &: $(TOP_DIR)/9_final.stamp
-	$(call run_logged,$(TOP_DIR)/9_final.log,$(TOP_ENV) $(OPENROAD) flow/final.tcl)
+	$(call run_logged,$(TOP_DIR)/9_final.log,$(TOP_ENV) ROUTE_STAGE=$(TOP_ROUTED) $(OPENROAD) flow/final.tcl)
 	@grep -E "^(extracted|audit_cells|AUDIT)" $(TOP_DIR)/9_final.log
 
 $(TOP_DIR)/9_final_gds.stamp: $(TOP_DIR)/9_final.def $(PARTITION_DIR)/9_final.gds flow/gds.py FORCE
@@ -138,4 +182,4 @@ $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final_gds.stamp
 	$(call run_logged,$(TOP_DIR)/9_final_gds.log,$(TOP_ENV) $(PYTHON_EXE) flow/gds.py)
 	@grep "^gds:" $(TOP_DIR)/9_final_gds.log
 
-.PHONY: top-groute top-route top-final top-gds
+.PHONY: top-groute top-route top-eco top-final top-gds

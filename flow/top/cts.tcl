@@ -146,6 +146,78 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# long leaf wires
+# The tree builder hangs sparse sinks on the nearest branch point of its tree, and in the band's thin
+# logic that left leaf wires of up to 1,270 um: a sg13g2_buf_16 drove four registers 1,256 um away at a
+# 0.50 ns slew (slow corner, placement estimate), and sign-off counted 24 clock pins over the slew limit
+# in run 18. Sinks of one leaf net within 150 um of each other form a group, and each group that lies
+# more than 250 um from the driver gets a sg13g2_buf_8 at its middle sink. On a copy of the placed top
+# this took the worst register clock slew from 0.50 to 0.19 ns at the slow corner, with 57 buffers.
+proc buffer_far_leaves {limit_um cluster_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  set reach [expr {$cluster_um * $dbu}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    lassign [[$inst findITerm X] getAvgXY] ok x0 y0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    while {[llength $sinks] > 0} {
+      lassign [lindex $sinks 0] seed sx sy
+      set cluster {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        if {abs($x - $sx) + abs($y - $sy) <= $reach} {
+          lappend cluster $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set far 0
+      set cx 0.0
+      set cy 0.0
+      foreach sink $cluster {
+        lassign $sink iterm x y
+        set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+        set cx [expr {$cx + double($x) / [llength $cluster]}]
+        set cy [expr {$cy + double($y) / [llength $cluster]}]
+      }
+      if {$far <= $limit} continue
+      # the buffer goes to the sink nearest the cluster's centre, where there are rows
+      set best ""
+      set best_distance 1e30
+      foreach sink $cluster {
+        lassign $sink iterm x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $x $y]
+        }
+      }
+      set pins [lmap sink $cluster {sta::find_pin [[lindex $sink 0] getName /]}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clkleaf -net_name clknet_leaf_far \
+        -location [list [expr {double([lindex $best 0]) / $dbu}] [expr {double([lindex $best 1]) / $dbu}]]
+      puts [format "leaf buffer: %d of the sinks of %s, up to %.0f um from it" [llength $cluster] [$inst getName] \
+        [expr {double($far) / $dbu}]]
+      incr added
+    }
+  }
+  return $added
+}
+
+puts "clock leaf buffers: [buffer_far_leaves 250 150]"
+
 # trunk geometry
 set rows [$block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
@@ -425,7 +497,7 @@ foreach entry $sram_clock_pins {
 lassign [arrival_range [dict get [::clock_arrival::latencies [::clock_arrival::macros]] pclk] slow] count low mean high
 puts [format "pclk register arrival slow: %d sinks, min %s, mean %s, max %s ns" $count [ns $low] [ns $mean] [ns $high]]
 
-puts "clock buffers: [count_insts {clkbuf_* delaybuf_* clk_trunk_* clk_register_head clk_delay_*}] (trunk and balance [count_insts {clk_trunk_* clk_register_head clk_delay_*}]), dummy loads: [count_insts clkload*], hold buffers: [count_insts {hold[0-9]*}]"
+puts "clock buffers: [count_insts {clkbuf_* clkleaf* delaybuf_* clk_trunk_* clk_register_head clk_delay_*}] (trunk and balance [count_insts {clk_trunk_* clk_register_head clk_delay_*}]), dummy loads: [count_insts clkload*], hold buffers: [count_insts {hold[0-9]*}]"
 puts "elapsed [expr {[clock seconds] - $started}] s"
 
 write_stage 6_cts

@@ -113,13 +113,17 @@ foreach inst [concat [dict values $partitions] $banks] {
 }
 
 # rows only in the band and the strip, cut around the banks and their halo
+# The band's last row stops one row short of the partitions: a Metal1 rail on the row edge that meets
+# their south edge overlapped their obstructions (four shorts at sign-off), and the grid generator cut
+# that VDD rail under each partition, which left the cells of the last row fed only from the channels
+# (7.95% VDD drop in run 18).
 set keepout_x0 [expr {$bank_west_x - $bank_halo}]
 set keepout_x1 [expr {$bank_east_x + $bank_width + $bank_halo}]
 set keepout_y1 [expr {$core_margin + $bank_height + $bank_halo}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [$box yMin]
-  if {$y >= $partition_y && $y < $strip_y} {
+  if {$y >= $partition_y - $row_height && $y < $strip_y} {
     odb::dbRow_destroy $row
     continue
   }
