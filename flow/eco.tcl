@@ -163,10 +163,10 @@ global_route -start_incremental
 # Global routing repairs slew and capacitance with margins on its estimates, yet one input buffer of
 # the partition extracted 311.8 fF against the 300 fF limit (run 16), so the limits are repaired
 # again on the extraction before timing.
-puts "electrical before repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
+puts "electrical before repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 repair_design -slew_margin 10 -cap_margin 10
 restore_parasitics
-puts "electrical after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
+puts "electrical after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 report_slack "electrical repair"
 
 # setup
@@ -183,7 +183,9 @@ while {$sizing_passes < 10 && [size_up_worst_path $setup_margin] > 0} {
 report_slack "sizing"
 
 # hold, with buffers only
-set hold_margin 0.03
+# The reroute moved an SRAM data input's hold slack from +0.031 to -0.007 ns (extracted, fast), so the
+# margin is 0.06 ns.
+set hold_margin 0.06
 repair_timing -hold -hold_margin $hold_margin -verbose
 restore_parasitics
 report_slack "hold repair"
