@@ -385,16 +385,27 @@ estimate_parasitics -placement
 # balance
 # The top's registers must see the edge that the partitions' registers see, that is the clk pin
 # plus the insertion delay of the partition's view. sg13g2_buf_2 stages go in front of the trunk
-# head or of the register head, one at a time, until the slow corner is balanced to half a stage.
-# Legalizing the stages moved the balance by 0.1 ns, so it is done again after legalization.
+# head or of the register head, one at a time, until the mean of the slow and fast gaps is within
+# half a stage. Balanced at the slow corner alone, the top's registers came 0.20 ns after the
+# partitions' at the fast corner, where the partitions' outputs through the dont_touch strip buffers
+# (ts_tag_o) then missed hold against the port budgets that follow the top's registers; with the
+# mean, that gap is split between the corners. Legalizing the stages moved the balance by 0.1 ns,
+# so it is done again after legalization.
+proc clock_gap {} {
+  set gaps {}
+  foreach corner {slow fast} {
+    set registers [lindex [arrival_range [register_arrivals] $corner] 2]
+    set partitions [expr {[lindex [arrival_range [partition_arrivals] $corner] 2] + [dict get $::insertion $corner]}]
+    dict set gaps $corner [expr {$registers - $partitions}]
+  }
+  return $gaps
+}
+
 proc balance {} {
   global trunk_head register_head delay_count
-  set registers [lindex [arrival_range [register_arrivals] slow] 2]
-  set partitions [expr {[lindex [arrival_range [partition_arrivals] slow] 2] + [dict get $::insertion slow]}]
-  set register_offset [expr {$registers - [dict get [clock_arrival_at clk_register_head/A] slow]}]
-  set trunk_offset [expr {$partitions - [dict get [clock_arrival_at clk_trunk_0/A] slow]}]
-  set gap [expr {$registers - $partitions}]
-  set stage 0.1e-9
+  set gaps [clock_gap]
+  set gap [expr {([dict get $gaps slow] + [dict get $gaps fast]) / 2}]
+  set stage 0.075e-9
   while {abs($gap) > $stage / 2} {
     if {[incr delay_count] > 40} {
       error "trunk and registers still [ns $gap] ns apart after 40 delay stages"
@@ -411,12 +422,12 @@ proc balance {} {
       set register_head $inst
     }
     estimate_parasitics -placement
-    set next [expr {[dict get [clock_arrival_at clk_register_head/A] slow] + $register_offset \
-      - [dict get [clock_arrival_at clk_trunk_0/A] slow] - $trunk_offset}]
-    set stage [expr {abs($next - $gap)}]
+    set gaps [clock_gap]
+    set next [expr {([dict get $gaps slow] + [dict get $gaps fast]) / 2}]
+    set stage [expr {max(abs($next - $gap), 0.01e-9)}]
     set gap $next
   }
-  puts "balance: $delay_count delay stages, registers [ns $gap] ns after the partitions' registers (slow)"
+  puts "balance: $delay_count delay stages, registers [ns [dict get $gaps slow]] ns (slow) and [ns [dict get $gaps fast]] ns (fast) after the partitions' registers"
 }
 
 set delay_count 0
