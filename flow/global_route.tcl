@@ -36,10 +36,12 @@ foreach via {Via1 Via2 Via3 Via4} {
 # layer adjustments
 # Metal2 and Metal3 are held back hardest in the partition, because a crowded Metal2 slows detailed
 # routing most. The top's logic sits in one cluster around the output buffer, where those settings
-# left 34 gcells overflowing by one track, so the top keeps more of both layers.
+# left 34 gcells overflowing by one track, so the top keeps more of both layers. With 0.3 on Metal3 the
+# top's last incremental route still stopped (GRT-0232) on 8 gcells one horizontal track over, all above
+# the output buffer banks at the centre, so the top keeps 0.2 there.
 if {$level eq "eoc_top"} {
   set_global_routing_layer_adjustment Metal2 0.4
-  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal3 0.2
 } else {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5

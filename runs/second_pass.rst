@@ -1,0 +1,101 @@
+Second pass: partition signed off, top rebuilt against the routed partition
+==========================================================================
+
+This record covers runs 19 to 24 of the table in ``README.rst``. Both levels were rebuilt from an empty
+build folder on the RTL frozen at ``64d891b``. Thread counts were pinned: 4 for placement, clock trees,
+global routing and the abstracts, 8 for detailed routing, the ECO and the final views.
+
+Causes found in run 18 and the fixes
+------------------------------------
+
+Each fix below went into the flow before the runs of this record, with the figure that showed the
+cause.
+
+* **Output buffer A_BM slews (6.1 ns).** The top's ``pready`` is tied high, and synthesis gives every
+  tie-high load one tie cell. Placement inserted ``pready``'s output buffer at the driver of that net, so
+  the buffer drove all 291 tie-high loads, the two output buffer banks' ``A_BM`` pins among them, over
+  up to 1,650 um. The flow's timer takes the net as a constant and never repaired it; sign-off measured
+  the slew. From the placed top before the fix::
+
+     u_output_formatter.u_buffer_odd.u_macro/A_BM[25] net pready fanout 292 driver output_pready_buffer7053 (sg13g2_buf_4) dist 1626.5 um
+
+  ``flow/place.tcl`` now splits tie nets (``repair_tie_fanout``) before the output ports are buffered
+  and stops if a tie cell still drives more than one load. After the fix each ``A_BM`` pin has its own
+  ``sg13g2_tiehi`` 12 to 17 um away, and ``pready``'s buffer drives the port alone.
+* **Four VDD shorts and the 7.95% VDD drop.** The band's last row ended exactly on the partitions' south
+  edge, so its upper Metal1 rail overlapped the partitions' obstructions (the four shorts at y = 226.91
+  um), and the grid generator cut that VDD rail under each partition. The cells of that row then reached
+  VDD only from the channels, and the worst drop sat there (a clock buffer at y = 226.29 um under
+  partition 2). VSS, on the other edge of the row, passed. ``flow/top/floorplan.tcl`` now leaves that
+  row out.
+* **Clock slew at 24 top clock pins.** The tree builder hung sparse sinks of the thin band on branch
+  points far away: on a copy of the placed top, a ``sg13g2_buf_16`` drove four registers 1,256 um off at
+  a 0.50 ns slew (slow corner, placement estimate). ``flow/top/cts.tcl`` now groups the sinks of each leaf
+  net that lie within 150 um of each other, and gives each group more than 250 um from its driver a
+  ``sg13g2_buf_8`` at its middle sink. On that copy the worst register clock slew fell to 0.19 ns at the
+  slow corner with 57 buffers, and no pin stayed over 0.2 ns.
+* **Partition capacitance (311.8 fF).** The ECO stage now runs ``repair_design`` with 10% margins on the
+  extracted wires before timing repair (3 nets, 2 buffers).
+* **Views the top's tree was balanced to.** The top is now placed against views of the placed partition
+  (ideal clocks at both levels, ``abstract_place``), and its clock tree, routing and sign-off use views
+  of the routed partition. The clock tree stage stops if the two LEF views differ; they were equal.
+* **Global routing slew margin** 30 instead of 20, as tried on a copy of an earlier partition.
+
+Two makes run side by side raced on a content stamp (``mv: cannot stat approved.stamp.new``); the
+stamp's temporary file now carries the shell's process number. Two makes whose targets share a stale
+stage also ran that stage twice at once; the partition's placement was then rebuilt alone.
+
+Partition (runs 19 and 20)
+--------------------------
+
+Placement, clock tree and global routing gave the same figures as runs 9 to 16 within a few ps: placed
+-0.046 ns (ideal clocks), clock tree -0.237 ns, global route +0.052 ns setup and +0.037 ns hold. Detailed
+routing took 13 minutes on 8 threads, with 21 antenna nets after the first route closed by one diode
+round (31 diodes).
+
+The ECO stage crashed first in OpenSTA's fanout count (``sta::CheckFanouts::check``, signal 11); the
+electrical counts now leave fanout out. Its second run gave::
+
+   routed                   setup WNS 0.069 ns, TNS 0.000 ns (slow); hold WNS -0.021 ns, TNS -0.036 ns (fast)
+   electrical before repair: 0 slew, 0 capacitance violations
+   setup repair             setup WNS 0.170 ns, TNS 0.000 ns (slow); hold WNS -0.021 ns, TNS -0.036 ns (fast)
+   repaired                 setup WNS 0.170 ns, TNS 0.000 ns (slow); hold WNS 0.031 ns, TNS 0.000 ns (fast)
+   extracted (9_final)      setup WNS 0.169 ns, TNS 0.000 ns (slow); hold WNS -0.007 ns, TNS -0.007 ns (fast)
+
+A probe of ``--only electrical,slack`` on a copy of that database confirmed both: capacitance passed
+(nothing failed under its pending row, which was removed) and hold failed by 7.5 ps at the scan
+buffer's ``A_DIN[11]``, the same figure as the flow's extraction. The reroute of the ECO had taken that
+endpoint from +0.031 to -0.007 ns, so the ECO's hold margin is now 0.06 ns (run 20)::
+
+   hold repair              setup WNS 0.170 ns, TNS 0.000 ns (slow); hold WNS 0.045 ns, TNS 0.000 ns (fast)
+   repaired                 setup WNS 0.170 ns, TNS 0.000 ns (slow); hold WNS 0.061 ns, TNS 0.000 ns (fast)
+   eco: 229 new, resized or moved cells, 426 nets rerouted
+   eco routed: 0 router markers, 0 antenna nets after 1 repair rounds, no unrouted nets
+   extracted                setup WNS 0.169 ns, TNS 0.000 ns (slow); hold WNS 0.040 ns, TNS 0.000 ns (fast)
+   audit_cells: build/eoc_partition/9_final.odb, 90304 approved cell instances, 3 allowed macro instances
+
+``signoff run signoff/eoc_partition.toml --record -j 4`` at ``1c17c28`` (27 minutes)::
+
+   PASS  electrical   19 of 19 items passed, 228 s
+   PASS  slack        36 of 36 items passed, 228 s
+   PASS  lvs          11 of 11 items passed, 400 s
+   PASS  clocks       10 of 10 items passed, 665 s
+   PASS  routing      6 of 6 items passed, 712 s
+   PASS  gatesim      2 of 2 items passed, 896 s
+   PASS  rtl          6 of 6 items passed, 1335 s
+   PASS  ir           2 of 2 items passed, 1451 s
+   PASS  drc          3 of 3 items passed, 1538 s
+   PASS  mutants      2 of 2 items passed, 1604 s
+   figures: ... cell_area_um2=5.1079e+05 wire_length_um=1.8793e+06 power_mw=12.549 period_ns=7.5 setup_slack_ns=0.169 hold_slack_ns=0.040002
+   SIGNOFF PASS eoc_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The project's own scripts on the same database:
+
+============================================  ==============================================================
+script                                        result
+============================================  ==============================================================
+``scripts/scan_shift.py``                     PASS: 4 chains, no column select high in 2,032 shift cycles
+``scripts/check_floorplan.tcl`` (final)       PASS: utilization 51.4% (target 52%), 3,977 scan flops, 8 of 8 scan ports
+``scripts/clock_report.tcl``                  registers 2.255 ns mean, 0.360 ns spread (slow); 0.998 ns, 0.157 ns (fast)
+``scripts/audit_cells.tcl`` (final netlist)   PASS: 25,701 approved cell instances, 3 SRAMs
+============================================  ==============================================================
