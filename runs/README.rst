@@ -28,6 +28,11 @@ no.   level           run                                          stage       W
 16    eoc_partition   second route, ECO, full sign-off             extracted   +0.177      0          +0.014    0            508,140   [6]
 17    eoc_top         last electrical repair, antennas in route    GR          -0.194      -2.473     +0.030    0            n/a       [6]
 18    eoc_top         routed, sign-off against routed views        extracted   -0.623      -1.399     -0.070    0            379,273   [6]
+19    eoc_partition   rebuilt, ECO with repair_design              extracted   +0.169      0          -0.007    0            n/a       [7]
+20    eoc_partition   ECO hold margin 0.06, SIGNOFF PASS           extracted   +0.169      0          +0.040    0            510,786   [7]
+21    eoc_top         placed against placed-partition views        placed      +0.163      0          -0.188    0            292,516   [7]
+22    eoc_top         clock balance on both corners, Metal3 0.3    GR          -0.015      -0.030     +0.031    8            n/a       [7]
+23    eoc_top         Metal3 0.2                                   GR          -0.001      -0.001     +0.031    0            n/a       [7]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -38,6 +43,8 @@ Records:
 4. ``committed.rst``: the committed state, with CI's function checks and the floorplan checks.
 5. ``partition_cts_first.rst``: the partition's clock tree with early SRAM clocks.
 6. ``first_pass.rst``: both levels to GDS, the ECO and the first full sign-off of the partition.
+7. ``second_pass.rst``: fixes from run 18, the partition signed off, the top rebuilt against the routed
+   partition.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
 ``flow/report_place.tcl``, and ``eoc_partition_final.png`` (run 16) and ``eoc_top_final.png`` (run 18), written by

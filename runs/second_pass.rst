@@ -99,3 +99,51 @@ script                                        result
 ``scripts/clock_report.tcl``                  registers 2.255 ns mean, 0.360 ns spread (slow); 0.998 ns, 0.157 ns (fast)
 ``scripts/audit_cells.tcl`` (final netlist)   PASS: 25,701 approved cell instances, 3 SRAMs
 ============================================  ==============================================================
+
+Top placement, clock tree and global routing (runs 21 to 23)
+------------------------------------------------------------
+
+The top was placed against the placed partition's views (run 21). From ``5_place.rpt``::
+
+   placement parasitics   setup WNS 0.163 ns, TNS 0.000 ns (slow); hold WNS -0.188 ns, TNS -3.420 ns (fast)
+   cells 12406, cell area 292516 um2, macro area 192533 um2, utilization 20.3%
+   global-route parasitics setup WNS -0.001 ns, TNS -0.001 ns (slow); hold WNS -0.200 ns, TNS -4.616 ns (fast)
+
+Its clock tree was built against the routed partition's views (insertion 2.326 ns slow, 1.042 ns fast).
+Balanced at the slow corner alone, the top's registers came 0.203 ns after the partitions' registers at
+the fast corner, and the partitions' outputs through the dont_touch strip buffers (``ts_tag_o``) missed
+hold by 0.03 ns against port budgets that follow the top's registers, with no way for repair to reach
+them. The balance now brings the mean of the slow and fast gaps to zero (run 22)::
+
+   clock leaf buffers: 56
+   balance: 11 delay stages, registers -0.124 ns (slow) and 0.166 ns (fast) after the partitions' registers
+   placed                   setup WNS 0.026 ns, TNS 0.000 ns (slow); hold WNS 0.011 ns, TNS 0.000 ns (fast)
+   register arrival slow: 2429 sinks, min 4.464, mean 4.804, max 5.284, spread 0.821 ns
+   partition clk arrival slow: 4 pins, min 2.606, mean 2.610, max 2.614, spread 0.008 ns; with insertion 4.936 ns, registers -0.132 ns apart
+   register arrival fast: 2429 sinks, min 2.079, mean 2.459, max 2.756, spread 0.677 ns
+   partition clk arrival fast: 4 pins, min 1.255, mean 1.258, max 1.260, spread 0.005 ns; with insertion 2.300 ns, registers 0.159 ns apart
+
+The delay stages went onto the trunk, whose delay scales with the corner more than the register tree's
+wire-heavy branches do, so the corners still differ by 0.29 ns; the split halves the fast corner's gap
+and costs the slow corner 0.1 ns. The register tree's spread of 0.82 ns (slow) is the top's largest
+timing cost left, and was not worked on in this pass.
+
+Global routing with 0.3 of Metal3 held back reached -0.015 ns after two repair rounds, but its last
+incremental route stopped::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The congestion report named 8 gcells, each one horizontal track over, all above the output buffer banks
+near the centre (x = 4,975 to 4,982 um and 5,638 to 5,645 um, y = 137 to 223 um). The top now keeps
+0.2 of Metal3 (run 23)::
+
+   Total          2164821        248001           11.46%             0 /  0 /  0
+   global route             setup WNS -0.929 ns, TNS -18.969 ns (slow); hold WNS -0.159 ns, TNS -6.958 ns (fast)
+   repair round 1           setup WNS -0.189 ns, TNS -0.409 ns (slow); hold WNS 0.027 ns, TNS 0.000 ns (fast)
+   repair round 2           setup WNS -0.015 ns, TNS -0.030 ns (slow); hold WNS 0.031 ns, TNS 0.000 ns (fast)
+   cells added by repair: 576
+   routed globally          setup WNS -0.001 ns, TNS -0.001 ns (slow); hold WNS 0.031 ns, TNS 0.000 ns (fast)
+
+That change lies in the top's branch of ``flow/global_route.tcl``. The partition's global route was not
+run again for it: its content stamp was written anew by hand and its database kept, since the
+partition's branch is unchanged. A build from an empty folder runs it again.
