@@ -38,15 +38,18 @@ foreach via {Via1 Via2 Via3 Via4} {
 # routing most. The top's logic sits in one cluster around the output buffer, where those settings
 # left 34 gcells overflowing by one track, so the top keeps more of both layers. With 0.3 on Metal3 the
 # top's last incremental route still stopped (GRT-0232) on 8 gcells one horizontal track over, all above
-# the output buffer banks at the centre, so the top keeps 0.2 there.
+# the output buffer banks at the centre, so the top keeps 0.2 there. With nets buffered every 700 um
+# instead of 1,000 um, the top's first route then left 8 gcells one track over on Metal3 and Metal5 in
+# two columns above the banks (x = 4,507 and 5,638 um), and the top keeps 0.1 above Metal3.
 if {$level eq "eoc_top"} {
   set_global_routing_layer_adjustment Metal2 0.4
   set_global_routing_layer_adjustment Metal3 0.2
+  set_global_routing_layer_adjustment Metal4-$signal_top_layer 0.1
 } else {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$signal_top_layer 0.15
 }
-set_global_routing_layer_adjustment Metal4-$signal_top_layer 0.15
 
 set diode sg13g2_antennanp
 if {$diode ni $approved_cells} {
