@@ -99,7 +99,26 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/7_groute_congestion.rpt
+# At the top this last incremental route stopped twice (GRT-0232) on 7 and 8 gcells one track over
+# near the output buffer banks, after the earlier rounds had routed clean. There it may leave up to 20
+# gcells over for the detailed router, each counted in the log; more stop the stage.
+set congestion_file $build_dir/7_groute_congestion.rpt
+file delete $congestion_file
+if {$level eq "eoc_top"} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+  set overflow_gcells 0
+  if {[file exists $congestion_file]} {
+    set channel [open $congestion_file r]
+    set overflow_gcells [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  puts "global route: $overflow_gcells gcells over capacity after the last repair"
+  if {$overflow_gcells > 20} {
+    error "$overflow_gcells gcells over capacity after the last repair, see $congestion_file"
+  }
+} else {
+  global_route -end_incremental -congestion_report_file $congestion_file
+}
 puts "cells added by repair: [expr {[llength [$block getInsts]] - $before_repair}]"
 puts "antenna violations for the detailed route stage: [check_antennas]"
 

@@ -147,3 +147,80 @@ near the centre (x = 4,975 to 4,982 um and 5,638 to 5,645 um, y = 137 to 223 um)
 That change lies in the top's branch of ``flow/global_route.tcl``. The partition's global route was not
 run again for it: its content stamp was written anew by hand and its database kept, since the
 partition's branch is unchanged. A build from an empty folder runs it again.
+
+Top routed, ECO and first sign-off of this pass (run 24)
+--------------------------------------------------------
+
+Detailed routing (8 threads) left no marker; 65 antenna nets after the first route took two diode rounds
+(2,014 diodes with the 1,915 beside the partition pins). The extraction read -0.526 ns, almost all of it
+one clock-gate enable in a receive buffer (``g_stream[1].u_receiver.u_head_gate``), whose path runs
+through eight hold buffers on a shared register output and then three weak gates driving 0.085 to
+0.143 pF of rerouted wire. The ECO stage ran at the top for the first time::
+
+   routed                   setup WNS -0.526 ns, TNS -3.540 ns (slow); hold WNS -0.032 ns, TNS -0.104 ns (fast)
+   electrical before repair: 0 slew, 12 capacitance violations
+   electrical after repair: 0 slew, 12 capacitance violations
+   setup repair             setup WNS 0.050 ns, TNS 0.000 ns (slow); hold WNS -0.032 ns, TNS -0.104 ns (fast)
+   repaired                 setup WNS 0.061 ns, TNS 0.000 ns (slow); hold WNS 0.037 ns, TNS 0.000 ns (fast)
+   eco: 100 new, resized or moved cells, 210 nets rerouted
+   extracted (9_final)      setup WNS -0.020 ns, TNS -0.020 ns (slow); hold WNS 0.037 ns, TNS 0.000 ns (fast)
+   audit_cells: build/eoc_top/9_final.odb, 143390 approved cell instances, 6 allowed macro instances
+
+The ECO's ``repair_design`` repaired nothing that the extraction showed: it times on wire-load models
+(EST-0027), so the twelve capacitance misses stayed. They are the nets of ``wire*`` buffers that the
+1,000 um wire limit had placed (up to 0.37 pF), and three clock nets driving the new leaf buffers from
+1,200 um away (0.30 to 0.33 pF).
+
+``signoff run signoff/eoc_top.toml -j 6`` on this database, every check, against the partition's run 20::
+
+   PASS  structure    7 of 7 items passed, 18 s
+   PASS  crossings    8 of 8 items passed, 35 s
+   FAIL  electrical   13 of 20 items passed, 86 s
+           fail pending/slew/*: nothing fails under the pending row eoc_top:electrical:slew/*: remove the row
+           fail capacitance/func/slow_1p08V_125C: 12 pins over; worst wire10263/X 371.2 fF (at most 300), wire8145/X 360.9 fF (at most 300)
+   FAIL  slack        35 of 37 items passed, 87 s
+           fail pending/hold/*: nothing fails under the pending row eoc_top:slack:hold/*: remove the row
+           fail setup/func/slow_1p08V_125C: -0.020018 ns (at least 0), g_stream[1].u_receiver.read_pointer_q[2]$_DFF_PN0_/Q to g_stream[1].u_receiver.u_head_gate.u_gate/GATE; 1 of 7972 endpoints miss
+   FAIL  routing      6 of 7 items passed, 326 s
+           fail pending/shorts: nothing fails under the pending row eoc_top:routing:shorts: remove the row
+   PASS  rtl          6 of 6 items passed, 506 s
+   PASS  lvs          11 of 11 items passed, 514 s
+   PASS  power        4 of 4 items passed, 545 s
+   FAIL  clocks       16 of 17 items passed, 616 s
+           fail pending/slew/*: nothing fails under the pending row eoc_top:clocks:slew/*: remove the row
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed, 700 s
+   FAIL  gatesim      0 of 24 items passed, 726 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: concentrator.sv:488: Assertion failed in eoc_tb.dut.u_u_partition2.u_concentrator: 'assert' failed.
+   FAIL  ir           2 of 3 items passed, 790 s
+           fail pending/drop/VDD: nothing fails under the pending row eoc_top:ir:drop/VDD: remove the row
+
+So the fixes of this pass closed the A_BM slews, the shorts, the VDD drop, the clock slews and the hold
+misses. ``structure`` and ``crossings`` pass with the entries of run 18.
+
+The gate-level runs are new at the top. Each failed at 19 ns, before the bench's first reset: the bench
+keeps both resets high for four APB periods at the start, so that the reset synchronizers shift in ones
+and their outputs then fall, which is the only way that flops behind a closed clock gate see a reset in
+a netlist. During those cycles the partitions, simulated as RTL inside the top's netlist, see their
+synchronized reset high while their state is whatever the simulator's random or all-ones start gave
+it, and the concentrator's credit assertion, which holds only from a reset state on, fired. The bench
+now switches the design's assertions off at time zero and on once both resets are asserted, and fails
+a run in which they were never switched on (seen to fail on a copy of the bench without the switch:
+``ERROR cycle 3767: the design's assertions were never switched on``). ``signoff run --only gatesim`` on
+the same netlists then passed 24 of 24. The partition's run 20 used the bench before this change; it was
+run again on the new bench (run 25).
+
+The project's own scripts on this database: scan shift PASS (19 chains, no select high in 2,466
+cycles), four-state PASS, floorplan check PASS with the top strip's utilization open (24.3%), cell audit
+PASS, and flat timing::
+
+   FLAT TIMING FAIL: func slow, setup WNS -0.107 ns, TNS -0.720 ns, 15 violating endpoints, crossing WNS -0.107 ns, clk arrival spread 0.984 ns (negative slack)
+   FLAT TIMING FAIL: func fast, hold WNS -0.023 ns, TNS -4.274 ns, 638 violating endpoints, crossing WNS -0.023 ns, clk arrival spread 0.477 ns (negative slack)
+   FLAT TIMING PASS: scan_shift slow, setup WNS 4.154 ns, TNS 0.000 ns, 0 violating endpoints, crossing WNS 26.493 ns, clk arrival spread 0.984 ns
+   FLAT TIMING FAIL: scan_shift fast, hold WNS -0.023 ns, TNS -4.274 ns, 638 violating endpoints, crossing WNS -0.023 ns, clk arrival spread 0.477 ns (negative slack)
+
+The flat hold misses are north column inputs of partition 2 into its column queue, through the
+dont_touch strip buffers, which no repair at the top may touch; sign-off against the partition's views
+passes them. The clock report after routing puts the partitions' registers 0.107 to 0.252 ns after the
+top's mean at the slow corner and within 0.025 ns of it at the fast corner: the routed trunk is slower
+than its placement estimate, by about 0.3 ns at the slow corner.

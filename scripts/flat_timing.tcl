@@ -166,9 +166,10 @@ foreach line [split $annotation_text "\n"] {
   set pin [get_pins -quiet $name]
   set loads 1
   if {$pin ne ""} {
+    # a driver pin on no net gives the net NULL, which get_pins and get_ports would warn about
     set net [get_nets -quiet -of_objects $pin]
     set loads 0
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
       set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
     }
   } elseif {[get_ports -quiet $name] eq ""} {
