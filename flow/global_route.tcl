@@ -38,18 +38,15 @@ foreach via {Via1 Via2 Via3 Via4} {
 # routing most. The top's logic sits in one cluster around the output buffer, where those settings
 # left 34 gcells overflowing by one track, so the top keeps more of both layers. With 0.3 on Metal3 the
 # top's last incremental route still stopped (GRT-0232) on 8 gcells one horizontal track over, all above
-# the output buffer banks at the centre, so the top keeps 0.2 there. With nets buffered every 700 um
-# instead of 1,000 um, the top's first route then left 8 gcells one track over on Metal3 and Metal5 in
-# two columns above the banks (x = 4,507 and 5,638 um), and the top keeps 0.1 above Metal3.
+# the output buffer banks at the centre, so the top keeps 0.2 there.
 if {$level eq "eoc_top"} {
   set_global_routing_layer_adjustment Metal2 0.4
   set_global_routing_layer_adjustment Metal3 0.2
-  set_global_routing_layer_adjustment Metal4-$signal_top_layer 0.1
 } else {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-$signal_top_layer 0.15
 }
+set_global_routing_layer_adjustment Metal4-$signal_top_layer 0.15
 
 set diode sg13g2_antennanp
 if {$diode ni $approved_cells} {
@@ -99,26 +96,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-# At the top this last incremental route stopped twice (GRT-0232) on 7 and 8 gcells one track over
-# near the output buffer banks, after the earlier rounds had routed clean. There it may leave up to 20
-# gcells over for the detailed router, each counted in the log; more stop the stage.
-set congestion_file $build_dir/7_groute_congestion.rpt
-file delete $congestion_file
-if {$level eq "eoc_top"} {
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
-  set overflow_gcells 0
-  if {[file exists $congestion_file]} {
-    set channel [open $congestion_file r]
-    set overflow_gcells [regexp -all {violation type} [read $channel]]
-    close $channel
-  }
-  puts "global route: $overflow_gcells gcells over capacity after the last repair"
-  if {$overflow_gcells > 20} {
-    error "$overflow_gcells gcells over capacity after the last repair, see $congestion_file"
-  }
-} else {
-  global_route -end_incremental -congestion_report_file $congestion_file
-}
+global_route -end_incremental -congestion_report_file $build_dir/7_groute_congestion.rpt
 puts "cells added by repair: [expr {[llength [$block getInsts]] - $before_repair}]"
 puts "antenna violations for the detailed route stage: [check_antennas]"
 

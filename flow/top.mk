@@ -85,11 +85,10 @@ $(TOP_DIR)/4_pdn.odb: $(TOP_DIR)/4_pdn.stamp
 
 # The density that place.tcl derives from the cells' share of the rows (0.27 here) spreads the merge
 # logic along the band, where nets of 1 to 2 mm detoured through the north strip at global route.
-# Nets over 700 um are buffered as well, because the slew and capacitance limits alone left some
-# long nets bare at that density. With 1,000 um, twelve of the wire buffers' nets extracted 0.30 to
-# 0.37 pF against the 0.30 pF limit (run 24).
+# Nets over 1,000 um are buffered as well, because the slew and capacitance limits alone left some
+# long nets bare at that density.
 TOP_PLACE_DENSITY := 0.6
-TOP_MAX_WIRE_LENGTH := 700
+TOP_MAX_WIRE_LENGTH := 1000
 
 $(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_pdn.odb $(TOP_DIR)/1_synth_first_stages.txt flow/place.tcl \
   flow/scan_stitch.tcl $(TOP_PLACE_INPUTS) FORCE

@@ -76,8 +76,10 @@ Other targets:
 | `make partition-groute`, `partition-route` | global routing with repair, then fillers, detailed routing and antenna rounds |
 | `make partition-eco` | timing ECO on the extracted routed partition (`PARTITION_ECO=0` skips it) |
 | `make partition-final`, `partition-gds` | final database, netlist, SPEF per corner, cell audit, and the merged GDS |
-| `make partition-abstract` | LEF and one Liberty view per corner, each in its own session (`ABSTRACT_SOURCE` names the stage) |
-| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-final`, `top-gds` | the same stages for the top, against the partition abstract |
+| `make partition-abstract` | LEF and one Liberty view per corner, each in its own session, from the routed partition (`ABSTRACT_SOURCE`, default `9_final`) |
+| `make partition-place-abstract` | the same views from the placed partition, which the top's placement reads |
+| `make top-place` | the top's synthesis, floorplan, scan swap, grid and placement, against the placed partition's views |
+| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top's later stages against the routed partition's views (`TOP_ECO=0` skips the ECO) |
 | `make signoff` | every level rebuilt to GDS, then `signoff run` of both levels and the own scripts below |
 | `make flat-timing` | `scripts/flat_timing.tcl`: the top with the partitions' netlists and SPEF, each mode and corner |
 | `make clock-report` | `scripts/clock_report.tcl`: skew and insertion delay of each level |
