@@ -33,6 +33,11 @@ no.   level           run                                          stage       W
 21    eoc_top         placed against placed-partition views        placed      +0.163      0          -0.188    0            292,516   [7]
 22    eoc_top         clock balance on both corners, Metal3 0.3    GR          -0.015      -0.030     +0.031    8            n/a       [7]
 23    eoc_top         Metal3 0.2                                   GR          -0.001      -0.001     +0.031    0            n/a       [7]
+24    eoc_top         routed, ECO, sign-off against run 20         extracted   -0.020      -0.020     +0.037    0            390,010   [7]
+25    eoc_partition   sign-off again with the bench's reset fix    extracted   +0.169      0          +0.040    0            510,786   [7]
+26    eoc_top         wire limit 700 um, leaf repeaters            GR          n/a         n/a        n/a       8            n/a       [7]
+27    eoc_top         as 26, 0.1 above Metal3                      GR          +0.055      0          +0.030    7            n/a       [7]
+28    eoc_top         run 24's database, final sign-off            extracted   see [7]     see [7]    see [7]   0            390,010   [7]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:

@@ -224,3 +224,29 @@ dont_touch strip buffers, which no repair at the top may touch; sign-off against
 passes them. The clock report after routing puts the partitions' registers 0.107 to 0.252 ns after the
 top's mean at the slow corner and within 0.025 ns of it at the fast corner: the routed trunk is slower
 than its placement estimate, by about 0.3 ns at the slow corner.
+
+A second top build that did not route (runs 26 and 27)
+------------------------------------------------------
+
+To close the twelve capacitance pins, the top's wire length limit went from 1,000 to 700 um (placement
+and global routing), and the clock leaf buffers of the tree stage got repeaters at most 500 um apart
+between the tree's driver and each far group (the three clock nets over 0.30 pF drove their leaf buffer
+from 1,200 um away). Placement and the clock tree ran (hold +0.007 ns, setup +0.060 ns after the tree),
+but global routing did not finish:
+
+* Run 26: the first route left 8 gcells one track over on Metal3 and Metal5, in two columns above the
+  output buffer banks (x = 4,507 and 5,638 um), and the stage stopped (GRT-0116).
+* Run 27, with 0.1 instead of 0.15 held back above Metal3 at the top: the first route and both repair
+  rounds were clean (+0.055 ns setup, +0.030 ns hold after round 2), but the last incremental route
+  after the final electrical repair stopped on 7 gcells one track over near the banks (GRT-0232). The
+  same route with ``-allow_congestion``, meant to leave up to 20 such gcells to the detailed router,
+  stopped with the same message, so that option does not reach the incremental router.
+
+Each attempt cost about half an hour of global routing, so the top's scripts went back to their state
+of run 24 (``git checkout 6ec19f4`` for ``flow/top.mk``, ``flow/top/cts.tcl`` and
+``flow/global_route.tcl``), and the database of run 24, kept aside, was put back; ``make top-gds`` then
+found every stage up to date. The twelve capacitance pins and the one setup endpoint of run 24 stay
+open. What run 27 showed for the next pass: the last repair's legalization pushes cells into the same
+few gcells above the banks that every top build has crowded, so the congestion there should be met in
+the floorplan (a soft blockage over those columns or more rows above the banks) rather than by the
+router's adjustments.

@@ -10,45 +10,52 @@ generator, hit counters and an APB3 register slave.
 
 ![routed partition](runs/eoc_partition_final.png)
 
-*The routed partition (2,480 x 635.04 um) after its ECO, at commit e6bdfbc: the scan buffer and the two
-first-level barrel banks along the south edge, pins facing north (run 16 in runs/README.rst).*
+*The routed partition (2,480 x 635.04 um) after its ECO, built at commit 1c17c28: the scan buffer and the
+two first-level barrel banks along the south edge, pins facing north (run 20 in runs/README.rst).*
 
-**Status: not signed off.** Both levels have been carried through clock tree, routing and ECO to GDS
-(`runs/first_pass.rst`), and `signoff run` was run on the partition in full and on the top without
-its DRC, LVS and gate-level checks. `signoff/pending` lists every miss with its figure. The RTL
-is frozen at commit 64d891b: from there on an RTL change needs a reason from a report, a review or a
-failing test, recorded in `runs/`.
+![routed top](runs/eoc_top_final.png)
+
+*The routed top (10,000 x 880.74 um) with the four partitions as abstracts, built with the top scripts
+of commit 6ec19f4 (run 24).*
+
+**Status: the partition is signed off, the top is not.** `signoff run signoff/eoc_partition.toml` ended
+in SIGNOFF PASS (28 checks) on the routed partition, first at commit 1c17c28 (run 20) and again with
+the final bench at commit b51cfa9 (run 25). The top was routed against the routed partition's views and
+run through every check (runs 24 and 28). It misses setup by 0.020 ns at one clock-gate enable and the
+capacitance limit at twelve pins, both listed in `signoff/pending` with their figures; everything else
+passes at the top, DRC and LVS included. The project's own flat timing of the top with the partitions'
+netlists fails in func (setup -0.107 ns, hold -0.023 ns at north column inputs of partition 2) and is
+listed too. The RTL is frozen at commit 64d891b: from there on an RTL change needs a reason from a
+report, a review or a failing test, recorded in `runs/`. No RTL changed in this pass; the bench did
+(assertions wait for the first reset, `runs/second_pass.rst`).
 
 `make signoff` rebuilds both levels to GDS and runs the command and the project's own scripts, but it
-was not run end to end in this pass: the levels were built stage by stage, the top against the
-partition's clock-tree views, and the scripts were run one by one on the routed databases. Their
-results are in `runs/first_pass.rst`: the scan shift through every chain and the four-state run pass
-at both levels, the floorplan script passes with the top strip's utilization open, the cell audit
-passes, and the flat timing of the top with the partitions' netlists and parasitics fails on the same
-paths as sign-off.
+was not run end to end: the levels were built stage by stage, and the scripts were run one by one on
+the routed databases. A later change to the top's branch of `flow/global_route.tcl` was not run again
+on the partition, whose branch it leaves as it was (`runs/second_pass.rst`).
 
 ## Targets and results
 
 Figures come from the commit named in the last column; the runs are described in `runs/`, this pass in
-`runs/first_pass.rst`. Sign-off figures are those of `signoff run`, with parasitics extracted from the
+`runs/second_pass.rst`. Sign-off figures are those of `signoff run`, with parasitics extracted from the
 routed layout.
 
 | target | specification | measured | where, commit |
 |---|---|---|---|
-| readout clock, setup at slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition passes at sign-off after the ECO (flow's extraction +0.178 ns); top -0.623 ns at sign-off, listed in signoff/pending | runs 16 and 18, e6bdfbc |
-| hold at fast corner (1.32 V, -40 C) | slack >= 0 | partition passes at sign-off (flow's extraction +0.014 ns); top -0.070 ns at north column inputs, listed | runs 16 and 18, e6bdfbc |
-| pixels per cycle | >= 1004 | 1009 | bench workload, 64d891b |
-| output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, 64d891b |
-| latency, capture to first output word | <= 20 cycles | 16 | bench latency, 64d891b |
-| partition cells | about 18,000 | 17,188 without buffers and ties (BARREL_DEPTH 12), 25,362 placed | synthesis and sign-off, 64d891b |
-| top cells | about 11,000 | 7,543 own without buffers and ties, plus 1,488 north strip buffers | synthesis, 64d891b |
-| utilization, partition | 52% | 51.2% routed | scripts/check_floorplan.tcl, e6bdfbc |
-| utilization, top strip | 54% | 23.9% routed: missed, listed in signoff/pending (DR-12) | scripts/check_floorplan.tcl, e6bdfbc |
-| channels between partitions | <= 20 um | 20 um | scripts/check_floorplan.tcl, e6bdfbc |
-| static IR drop | <= 1.5% per level | partition passes (0.078% on the first routed partition); top VDD 7.95% from 20 south feed points, listed | sign-off ir, runs 13, 16 and 18 |
-| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | scripts/audit_cells.tcl, e6bdfbc |
-| bench, coverage, mutants | pass | pass: 12 runs; lines and branches 100%; mutants caught 30 of 30 and 20 of 20 in control logic | signoff --only, 64d891b |
-| sign-off | SIGNOFF PASS per level | not reached: the partition misses one capacitance limit (SIGNOFF OPEN with it listed); the top misses setup, hold, slew, capacitance, clock slew and IR drop and has four supply shorts, and its DRC, LVS and gate-level checks were not run | runs 16 and 18, e6bdfbc |
+| readout clock, setup at slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.169 ns; top -0.020 ns at one clock-gate enable, listed in signoff/pending | runs 20/25 (1c17c28) and 24/28 (6ec19f4) |
+| hold at fast corner (1.32 V, -40 C) | slack >= 0 | partition +0.040 ns; top +0.039 ns (worst corner +0.006 ns, slow) | same runs |
+| pixels per cycle | >= 1004 | 1009 | bench workload, b51cfa9 |
+| output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, b51cfa9 |
+| latency, capture to first output word | <= 20 cycles | 16 | bench latency, b51cfa9 |
+| partition cells | about 18,000 | 17,188 without buffers and ties (BARREL_DEPTH 12), 25,701 placed | sign-off, run 20 |
+| top cells | about 11,000 | 7,543 own without buffers and ties, plus 1,488 north strip buffers; 18,292 placed | synthesis and sign-off, run 24 |
+| utilization, partition | 52% | 51.4% routed | scripts/check_floorplan.tcl, run 20 |
+| utilization, top strip | 54% | 24.3% routed: missed, listed in signoff/pending (DR-12) | scripts/check_floorplan.tcl, run 24 |
+| channels between partitions | <= 20 um | 20 um | scripts/check_floorplan.tcl, run 24 |
+| static IR drop | <= 1.5% per level | partition 0.078%; top 1.31% (15.7 mV) from the 20 south feed points | sign-off ir, runs 20 and 24 |
+| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | scripts/audit_cells.tcl, runs 20 and 24 |
+| bench, coverage, mutants | pass | pass: 12 runs; lines and branches 100%; mutants caught 100% at the top's draw and 86.7% at the partition's, 100% in control logic at both | signoff, runs 24 and 25 |
+| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top not reached (setup and capacitance, listed) | runs 25 and 28 |
 
 ## Running it
 
@@ -64,7 +71,7 @@ It runs `signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,muta
 partition and checks it (`scripts/check_placed.sh`, `scripts/check_floorplan.tcl`), runs
 `signoff run --early` on the placed partition and the synthesized top, and runs the reset injection
 bench. From an empty build folder it
-took 21.5 minutes from a fresh clone with an empty HOME at commit 30f782c. These are partial runs: the design counts as signed off
+took 12.4 minutes from a fresh clone with an empty HOME at commit f7c3d73. These are partial runs: the design counts as signed off
 only when a full `signoff run` of each level ends in SIGNOFF PASS and the project's own scripts pass.
 
 Other targets:
