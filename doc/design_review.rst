@@ -77,8 +77,8 @@ through a directed test on the design as built before anything was changed.
      - high
      - A strip of three standard-cell rows along the top's north edge holds one buffer for each of the
        1,488 north ports (Top floorplan).
-     - ``signoff run signoff/eoc_top.toml`` (timing, electrical port buffers) once the top is routed,
-       planned
+     - ``signoff run signoff/eoc_top.toml`` on the routed top (runs 24 and 28): the port buffer rule
+       and hold pass
    * - DR-9
      - The partition ``clk`` pin at the centre of the south edge fell on the centre SRAM bank, so the clock
        ran 300 um along the edge before turning north.
@@ -97,7 +97,8 @@ through a directed test on the design as built before anything was changed.
        fast corner on 104 SRAM input pins of its three macros and nowhere else, worst -0.285 ns at the
        data inputs of the first-level barrel banks, fixed by the clock tree: with the SRAM clocks 0.68 to 0.70 ns early at the slow
        corner, hold is +0.022 ns with 474 hold buffers (``make partition-cts``, runs/partition_cts_first.rst);
-       the top's tree, planned
+       at the top the output buffer banks' clocks are tapped 0.25 to 0.80 ns early (slow) and hold passes at
+       sign-off on the routed top (runs 24 and 28)
    * - DR-11
      - Column bus lines at (i + 0.5) x 9.77 um put lines 254 and 255 outside the partition and off the
        Metal4 grid.
@@ -113,7 +114,7 @@ through a directed test on the design as built before anything was changed.
      - None possible within the floorplan rules. The target stays, and the measured figure is listed in
        ``signoff/pending`` while it is missed (Top floorplan).
      - ``scripts/check_floorplan.tcl`` item ``utilization`` on the placed top (``make top-floorplan-check``,
-       outside CI), listed in ``signoff/pending`` at 20.2%
+       outside CI) and on the routed top (run 24, 24.3%), listed in ``signoff/pending``
    * - DR-13
      - The column queue sustains one column per cycle only when its entries match the select-to-credit
        loop, and one more register in the loop gives 819 pixels per cycle.

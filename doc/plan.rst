@@ -778,8 +778,11 @@ Clock tree
 
 The ``clk`` root enters at the centre of the top's south edge. A balanced trunk on TopMetal1 and Metal5
 reaches the four partition ``clk`` pins in their east channels, at x = 2,500p + 1,682.32 um. The top's own
-registers are balanced to the partition pins plus the partitions' insertion delay as their Liberty views
-give it. The partition streams cross up to half the strip, so their setup and hold are judged in a flat
+registers are balanced to the partition pins plus the partitions' insertion delay as the routed
+partition's Liberty views give it, with the mean of the slow-corner and fast-corner gaps brought to zero,
+because the trunk's delay scales with the corner more than the register tree's (runs/second_pass.rst).
+Leaf nets of the tool's tree whose sinks lie more than 250 um from their driver get a buffer at the
+sinks. The partition streams cross up to half the strip, so their setup and hold are judged in a flat
 run of both levels, and hold is fixed with buffers only.
 
 SRAM clock pins are connected by script after clock tree synthesis to a level of the register tree that

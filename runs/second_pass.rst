@@ -250,3 +250,20 @@ open. What run 27 showed for the next pass: the last repair's legalization pushe
 few gcells above the banks that every top build has crowded, so the congestion there should be met in
 the floorplan (a soft blockage over those columns or more rows above the banks) rather than by the
 router's adjustments.
+
+Probes on a copy of run 24's routed top, for the next pass
+----------------------------------------------------------
+
+Two changes to the ECO stage were tried on a copy of ``8_route.odb`` and its extraction, with the
+stage script copied outside the repository; neither is in ``flow/``:
+
+* ``estimate_parasitics -placement`` ahead of the ECO's ``repair_design``: the placement estimate put
+  none of the twelve nets over 270 fF (the limit less the 10% margin), so nothing was repaired. The
+  estimate sits well under the extraction on these nets.
+* A buffer halfway along each net that the extraction puts over the limit: all twelve were split and the
+  count fell to 0 on the restored parasitics, but two of the twelve are clock nets, and their extra
+  stage moved the clock under the port budgets, so setup repair ended at -0.354 ns (north column inputs
+  of partition 1) and hold at -0.198 ns. The hand sizing then stopped on a dont_touch strip buffer
+  (ODB-0368): ``size_up_worst_path`` in ``flow/eco.tcl`` does not skip dont_touch cells, which the
+  committed ECO never met because its worst path lay elsewhere. Data nets can be split in the ECO; the
+  clock nets need their repeaters in the clock tree stage, as in run 26.
