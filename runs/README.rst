@@ -37,7 +37,8 @@ no.   level           run                                          stage       W
 25    eoc_partition   sign-off again with the bench's reset fix    extracted   +0.169      0          +0.040    0            510,786   [7]
 26    eoc_top         wire limit 700 um, leaf repeaters            GR          n/a         n/a        n/a       8            n/a       [7]
 27    eoc_top         as 26, 0.1 above Metal3                      GR          +0.055      0          +0.030    7            n/a       [7]
-28    eoc_top         run 24's database, final sign-off            extracted   see [7]     see [7]    see [7]   0            390,010   [7]
+28    eoc_top         run 24's database, final sign-off            extracted   -0.020      -0.020     +0.037    0            390,010   [7]
+29    eoc_top         levels, electrical, slack only               extracted   -0.020      -0.020     +0.037    0            390,010   [7]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:

@@ -1,7 +1,7 @@
 Second pass: partition signed off, top rebuilt against the routed partition
-==========================================================================
+===========================================================================
 
-This record covers runs 19 to 24 of the table in ``README.rst``. Both levels were rebuilt from an empty
+This record covers runs 19 to 29 of the table in ``README.rst``. Both levels were rebuilt from an empty
 build folder on the RTL frozen at ``64d891b``. Thread counts were pinned: 4 for placement, clock trees,
 global routing and the abstracts, 8 for detailed routing, the ECO and the final views.
 
@@ -267,3 +267,48 @@ stage script copied outside the repository; neither is in ``flow/``:
   (ODB-0368): ``size_up_worst_path`` in ``flow/eco.tcl`` does not skip dont_touch cells, which the
   committed ECO never met because its worst path lay elsewhere. Data nets can be split in the ECO; the
   clock nets need their repeaters in the clock tree stage, as in run 26.
+
+Final sign-off of the top (run 28)
+----------------------------------
+
+``signoff run signoff/eoc_top.toml --record -j 8`` on run 24's database, with the new bench and the
+partition's run 25 beside it (95 minutes, 5,685 s of them in ``drc``)::
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed, 302 s
+   PASS  bench        16 of 16 items passed, 493 s
+   PASS  rtl          6 of 6 items passed, 493 s
+   PASS  lvs          11 of 11 items passed, 541 s
+   PASS  gatesim      24 of 24 items passed, 574 s
+   PASS  ir           2 of 2 items passed, 625 s
+   PASS  mutants      2 of 2 items passed, 810 s
+   PASS  drc          3 of 3 items passed, 5685 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row eoc_top:levels: remove the row
+   figures: ... cell_area_um2=3.9001e+05 wire_length_um=1.8359e+06 power_mw=69.565 period_ns=7.5 setup_slack_ns=-0.020018 hold_slack_ns=0.006018
+   SIGNOFF FAIL eoc_top (not signed off): 27 passed; failed: levels; open: slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+``slack`` and ``electrical`` read OPEN: their only misses are the setup endpoint and the twelve
+capacitance pins, each under its pending row. ``levels`` failed only on its pending row, which the run
+had read at its start and which was removed while it ran, since the partition's run is PASS on the same
+GDS and RTL. ``signoff run --only levels,electrical,slack`` with the committed pending list (run 29)
+gave ``PASS levels``, ``OPEN electrical`` and ``OPEN slack``. A full run with this pending list reads
+SIGNOFF OPEN unless another check changes; that run was not made. ``power_mw`` (69.6 mW) counts each
+partition copy with its own run's power.
+
+Open, in order, for the next pass
+---------------------------------
+
+* The top's twelve capacitance pins: repeaters in the clock tree stage for the far leaf groups (run 26)
+  and a split of the extracted data nets in the ECO, once the top's last incremental global route no
+  longer crowds the gcells above the output buffer banks (runs 26 and 27).
+* The top's one setup endpoint: the hold buffers on the shared output of ``read_pointer_q[2]`` and the
+  ECO's setup margin against its reroute; ``size_up_worst_path`` must skip dont_touch cells.
+* The routed trunk: partition 1's clk pin is 0.13 ns earlier than the others' at the slow corner, and
+  the trunk as a whole about 0.3 ns slower than its estimate; re-balancing after routing would take the
+  flat setup misses at partition 1's column inputs. The flat hold misses at partition 2's inputs need
+  more hold margin on the partition's inputs, which is a partition change.
+* The top register tree's spread of 0.82 ns at the slow corner.
+* ``make signoff`` end to end from an empty build folder.

@@ -22,8 +22,10 @@ of commit 6ec19f4 (run 24).*
 in SIGNOFF PASS (28 checks) on the routed partition, first at commit 1c17c28 (run 20) and again with
 the final bench at commit b51cfa9 (run 25). The top was routed against the routed partition's views and
 run through every check (runs 24 and 28). It misses setup by 0.020 ns at one clock-gate enable and the
-capacitance limit at twelve pins, both listed in `signoff/pending` with their figures; everything else
-passes at the top, DRC and LVS included. The project's own flat timing of the top with the partitions'
+capacitance limit at twelve pins, both listed in `signoff/pending` with their figures; every other check
+passes at the top, DRC, LVS and the gate-level runs included. The full run 28 ended in SIGNOFF FAIL on a
+stale pending row for `levels` alone, removed while it ran; with the committed list `levels` passes
+(run 29), so the top reads SIGNOFF OPEN, not PASS. The project's own flat timing of the top with the partitions'
 netlists fails in func (setup -0.107 ns, hold -0.023 ns at north column inputs of partition 2) and is
 listed too. The RTL is frozen at commit 64d891b: from there on an RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`. No RTL changed in this pass; the bench did
@@ -55,7 +57,7 @@ routed layout.
 | static IR drop | <= 1.5% per level | partition 0.078%; top 1.31% (15.7 mV) from the 20 south feed points | sign-off ir, runs 20 and 24 |
 | cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | scripts/audit_cells.tcl, runs 20 and 24 |
 | bench, coverage, mutants | pass | pass: 12 runs; lines and branches 100%; mutants caught 100% at the top's draw and 86.7% at the partition's, 100% in control logic at both | signoff, runs 24 and 25 |
-| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top not reached (setup and capacitance, listed) | runs 25 and 28 |
+| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top not reached: 27 checks pass, setup and capacitance open (listed) | runs 25, 28 and 29 |
 
 ## Running it
 
