@@ -53,5 +53,5 @@ Records:
    partition.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
-``flow/report_place.tcl``, and ``eoc_partition_final.png`` (run 16) and ``eoc_top_final.png`` (run 18), written by
-``flow/picture.tcl`` at ``e6bdfbc``.
+``flow/report_place.tcl``, and ``eoc_partition_final.png`` (run 20, built at ``1c17c28``) and
+``eoc_top_final.png`` (run 24, top scripts of ``6ec19f4``), written by ``flow/picture.tcl``.
