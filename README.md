@@ -73,7 +73,7 @@ It runs `signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,muta
 partition and checks it (`scripts/check_placed.sh`, `scripts/check_floorplan.tcl`), runs
 `signoff run --early` on the placed partition and the synthesized top, and runs the reset injection
 bench. From an empty build folder it
-took 12.4 minutes from a fresh clone with an empty HOME at commit f7c3d73. These are partial runs: the design counts as signed off
+took 12.7 minutes from a fresh clone with an empty HOME at commit 735598c. These are partial runs: the design counts as signed off
 only when a full `signoff run` of each level ends in SIGNOFF PASS and the project's own scripts pass.
 
 Other targets:
