@@ -35,10 +35,16 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# early arrival from the top
+# The top's trunk reaches the four partition clk pins up to 0.1 ns apart, and the top's registers and
+# strip buffers feed every partition against one mean arrival. The inputs that the top drives therefore
+# take -0.1 ns as their earliest arrival, so that the partition's own hold repair covers the spread.
+set top_clock_spread 0.1
+
 # matrix column bus and fast-OR
 set matrix_inputs [get_ports {col_data_i[*] col_fast_or_i[*]}]
 set_input_delay {*}$outside -max 4.2 $matrix_inputs
-set_input_delay {*}$outside -min 0.0 $matrix_inputs
+set_input_delay {*}$outside -min -$top_clock_spread $matrix_inputs
 
 # matrix select and stamps
 set matrix_outputs [get_ports {col_select_o[*] ts_query_o[*] ts_tag_o[*]}]
@@ -48,7 +54,7 @@ set_output_delay {*}$outside -min 0.0 $matrix_outputs
 # window, configuration and credits from top band registers
 set band_inputs [get_ports {window_close_i window_ts_i[*] column_mask_i[*] stream_credit_i}]
 set_input_delay {*}$outside -max 2.7 $band_inputs
-set_input_delay {*}$outside -min 0.0 $band_inputs
+set_input_delay {*}$outside -min -$top_clock_spread $band_inputs
 
 # stream, hit count and hold flag to top band registers
 set band_outputs [get_ports {stream_data_o[*] stream_valid_o hit_words_o[*] hold_o}]

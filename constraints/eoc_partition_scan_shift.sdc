@@ -37,10 +37,11 @@ set_output_delay {*}$outside -max 25.0 [get_ports {scan_out_o[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out_o[*]}]
 
 # functional ports
-# they carry no data while the chains shift, and half the shift period keeps them timed
+# They carry no data while the chains shift, and half the shift period keeps them timed. Their earliest
+# arrival allows for the spread of the top's trunk, as in functional mode.
 set functional_inputs [get_ports {col_data_i[*] col_fast_or_i[*] window_close_i window_ts_i[*] column_mask_i[*] stream_credit_i}]
 set_input_delay {*}$outside -max 25.0 $functional_inputs
-set_input_delay {*}$outside -min 0.0 $functional_inputs
+set_input_delay {*}$outside -min -0.1 $functional_inputs
 set functional_outputs [get_ports {col_select_o[*] ts_query_o[*] ts_tag_o[*] stream_data_o[*] stream_valid_o hit_words_o[*] hold_o}]
 set_output_delay {*}$outside -max 25.0 $functional_outputs
 set_output_delay {*}$outside -min 0.0 $functional_outputs

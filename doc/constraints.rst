@@ -53,7 +53,9 @@ Port delays count from the mean clock arrival at the registers. Each file source
 the clocks, case analysis, drivers and loads, and gives every delay against ``at_mean_arrival`` of its clock. Before
 the clock tree is built this is the ideal clock edge. Once the tree is built it names the register whose arrival is
 nearest the mean, so the flow must read the SDC again after clock tree synthesis. Every port delay is given with
-``-min`` and ``-max``, and every ``-min`` is 0 ns. Only the top's raw resets have no port delay (see Exceptions).
+``-min`` and ``-max``. Every ``-min`` is 0 ns except at the partition's inputs from the top (matrix, window,
+mask and credit), whose earliest arrival is -0.1 ns (see Partition port budgets). Only the top's raw resets have no
+port delay (see Exceptions).
 
 Modes and test controls
 -----------------------
@@ -256,6 +258,15 @@ For a south-edge signal the 7.5 ns period is then shared as follows, and the sam
 The partition's ``rst_n`` is the synchronized readout reset, which the top releases from a ``clk`` register, so it is
 timed as a synchronous input and its recovery and removal checks stand. The raw resets are asynchronous only at the
 top.
+
+The inputs that the top drives (``col_data_i``, ``col_fast_or_i``, ``window_close_i``, ``window_ts_i``,
+``column_mask_i`` and ``stream_credit_i``) take -0.1 ns as their earliest arrival in both modes. The top's trunk
+reaches the four partition ``clk`` pins at slightly different times, while its strip buffers and band registers
+drive all four partitions against one mean arrival, so data can reach a partition register earlier than the top's
+own timing shows. In run 24 the routed trunk reached one partition 0.13 ns before the others (slow corner), and
+flat timing failed hold by 0.023 ns at 638 column inputs of another, which sign-off against the partition's views
+passed. With the budget the partition's own hold repair delays these inputs, and the top keeps its trunk within
+0.05 ns (fast corner) by the balance in its ECO stage.
 
 In shift mode every partition data port is given 25 ns, half the shift period, and ``rst_n`` is held inactive as at
 the top. The 25 ns figure is more than any top shift figure (20 ns) plus the most that the top adds on the way

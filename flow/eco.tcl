@@ -53,7 +53,7 @@ proc restore_parasitics {} {
     read_spef -corner $corner $::build_dir/8_route_$corner.spef
   }
   unsuppress_message STA 1651
-  dict for {name net} [changed_nets] {
+  dict for {name net} [dict merge [changed_nets] $::lost_pin_nets] {
     set pin [sta::find_pin [[lindex [$net getITerms] 0] getName /]]
     est::estimate_parasitic_net [$pin net]
   }
@@ -75,9 +75,16 @@ proc size_up_worst_path {margin} {
     if {$slack >= $margin * 1e-9} {
       break
     }
-    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} {
+      break
+    }
+    set master [$inst getMaster]
     if {[$master isSequential]} {
       break
+    }
+    if {[$inst isDoNotTouch]} {
+      continue
     }
     if {[sta::pin_direction $pin] ne "output" || ![regexp {^(.+)_(\d+)$} [$master getName] -> base drive]} {
       continue
@@ -144,6 +151,123 @@ proc buffer_hold_endpoints {margin} {
   return $added
 }
 
+# nets over the capacitance limit on the extraction
+# repair_design times on wire-load models here (EST-0027), so the nets that the extraction shows over
+# the limit get a buffer halfway between the driver and their loads. Clock nets are left to the tree
+# stage, since a buffer there moves every register behind it.
+proc split_heavy_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set split 0
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      error "capacitance report line not understood: $line"
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "capacitance violation at $name, which is no instance pin"
+    }
+    set net [$iterm getNet]
+    set driver [[$iterm getInst] getName]
+    if {[$net getSigType] eq "CLOCK" || [regexp {^(clkbuf|clkleaf|clk_)} $driver] || [$net isDoNotTouch]} {
+      puts "split: $name left, a clock or dont_touch net"
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x0 y0
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+    }
+    set x [expr {($x0 + $sum_x / $loads) / 2.0 / $dbu}]
+    set y [expr {($y0 + $sum_y / $loads) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name eco_split -net_name eco_split_net \
+      -location [list $x $y]
+    puts [format "split: %s, %d loads, buffer at (%.1f, %.1f) um" $name $loads $x $y]
+    incr split
+  }
+  return $split
+}
+
+# hold chains on setup-critical paths
+# Hold repair delays a whole net when every load of it needs delay at that moment. Where a register
+# output also feeds a pin that later turned setup-critical (a clock-gate enable behind eight hold
+# buffers, run 24), that pin is moved back in front of the chain, and kept there only if setup improves
+# and no hold slack through it falls below the margin.
+proc bypass_hold_chains {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+
+  # candidates by name, since path ends go stale once the netlist changes
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 200] {
+    set pins [lreverse [[$path_end path] pins]]
+    set first ""
+    set last ""
+    foreach pin $pins {
+      if {[regexp {^(hold[0-9]+|eco_hold[0-9]*)$} [get_full_name [$pin instance]]]} {
+        if {$first eq ""} {
+          set first $pin
+        }
+        set last $pin
+      } elseif {$last ne ""} {
+        break
+      }
+    }
+    if {$first eq "" || [sta::pin_direction $first] ne "input"} continue
+    set load [lindex $pins [expr {[lsearch -exact $pins $last] + 1}]]
+    if {$load eq "" || [sta::pin_direction $load] ne "input"} continue
+    dict set candidates [get_full_name $load] [list [get_full_name $first] [get_full_name [$path_end pin]]]
+  }
+
+  set moved 0
+  dict for {load_name names} $candidates {
+    lassign $names first_name endpoint_name
+    set load [sta::find_pin $load_name]
+    set first [sta::find_pin $first_name]
+    set endpoint [sta::find_pin $endpoint_name]
+    set load_iterm [sta::sta_to_db_pin $load]
+    set chain_net [$load_iterm getNet]
+    set source_net [[sta::sta_to_db_pin $first] getNet]
+    if {[$chain_net isDoNotTouch] || [$source_net isDoNotTouch] || $chain_net eq $source_net} continue
+    set before [endpoint_slack $endpoint]
+    if {$before >= $setup_margin * 1e-9} continue
+    set sta_nets [list [$load net] [$first net]]
+    $load_iterm disconnect
+    $load_iterm connect $source_net
+    foreach net $sta_nets {
+      est::estimate_parasitic_net $net
+    }
+    sta::delays_invalid
+    set after [endpoint_slack $endpoint]
+    set hold_paths [find_timing_paths -through $load -path_delay min -scenes fast]
+    set hold [expr {[llength $hold_paths] ? [[lindex $hold_paths 0] slack] : 1e-6}]
+    if {$after > $before + 5e-12 && $hold >= $hold_margin * 1e-9} {
+      puts "bypassed: $load_name moved in front of [get_full_name [$first instance]], setup [ns $before] to [ns $after] ns, hold [ns $hold] ns"
+      dict set ::lost_pin_nets [$chain_net getName] $chain_net
+      incr moved
+    } else {
+      $load_iterm disconnect
+      $load_iterm connect $chain_net
+      foreach net $sta_nets {
+        est::estimate_parasitic_net $net
+      }
+      sta::delays_invalid
+      puts "kept: $load_name behind [get_full_name [$first instance]], setup [ns $after], hold [ns $hold] ns"
+    }
+  }
+  return $moved
+}
+
 # wire estimate
 # Nets that the repair changes are timed on a placement estimate. At the fast corner it takes the
 # lowest wire capacitance fitted at global route (Metal4) and its resistance, so that hold slack on
@@ -157,6 +281,7 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [cell_place $inst]
   dict set connections [$inst getName] [cell_nets $inst]
 }
+set lost_pin_nets [dict create]
 global_route -start_incremental
 
 # electrical limits on the extracted wires
@@ -167,12 +292,32 @@ puts "electrical before repair: [sta::max_slew_violation_count] slew, [sta::max_
 repair_design -slew_margin 10 -cap_margin 10
 restore_parasitics
 puts "electrical after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+
+# partition trunk
+# repair_design also sets up the wire estimates that the balance needs for its new nets.
+if {$level eq "eoc_top"} {
+  source flow/top/trunk_balance.tcl
+  report_slack "trunk balanced"
+}
+
+puts "nets split: [split_heavy_nets]"
+restore_parasitics
+puts "electrical after split: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 report_slack "electrical repair"
 
 # setup
 # The reroute of the changed nets moves slack by up to a few tens of ps, so setup is repaired to
 # 0.1 ns. Where repair_timing stops short of that, the worst path is sized by hand.
 set setup_margin 0.1
+# a pass can uncover the next load of the same chain on the path
+set bypass_passes 0
+while {$bypass_passes < 4} {
+  incr bypass_passes
+  set bypassed [bypass_hold_chains $setup_margin 0.06]
+  puts "hold chains bypassed in pass $bypass_passes: $bypassed"
+  restore_parasitics
+  if {$bypassed == 0} break
+}
 repair_timing -setup -setup_margin $setup_margin -verbose
 restore_parasitics
 report_slack "setup repair"
@@ -217,7 +362,7 @@ check_placement -verbose
 # reroute
 # A net loses its wires when it gained a pin, or when one of its cells moved or changed master.
 set moved 0
-set nets [changed_nets]
+set nets [dict merge [changed_nets] $lost_pin_nets]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name] || [dict get $places $name] ne [cell_place $inst]} {

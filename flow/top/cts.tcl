@@ -153,11 +153,12 @@ set_propagated_clock [all_clocks]
 # in run 18. Sinks of one leaf net within 150 um of each other form a group, and each group that lies
 # more than 250 um from the driver gets a sg13g2_buf_8 at its middle sink. On a copy of the placed top
 # this took the worst register clock slew from 0.50 to 0.19 ns at the slow corner, with 57 buffers.
-proc buffer_far_leaves {limit_um cluster_um} {
+proc buffer_far_leaves {limit_um cluster_um hop_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$limit_um * $dbu}]
   set reach [expr {$cluster_um * $dbu}]
+  set hop [expr {$hop_um * $dbu}]
   set added 0
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
@@ -206,17 +207,30 @@ proc buffer_far_leaves {limit_um cluster_um} {
         }
       }
       set pins [lmap sink $cluster {sta::find_pin [[lindex $sink 0] getName /]}]
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clkleaf -net_name clknet_leaf_far \
-        -location [list [expr {double([lindex $best 0]) / $dbu}] [expr {double([lindex $best 1]) / $dbu}]]
-      puts [format "leaf buffer: %d of the sinks of %s, up to %.0f um from it" [llength $cluster] [$inst getName] \
-        [expr {double($far) / $dbu}]]
+      set group_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clkleaf \
+        -net_name clknet_leaf_far -location [list [expr {double([lindex $best 0]) / $dbu}] [expr {double([lindex $best 1]) / $dbu}]]]
       incr added
+      # repeaters at most hop_um apart between the driver and the group's buffer, since one wire of
+      # 1,256 um extracted 0.33 pF against the 0.30 pF limit
+      lassign $best bx by
+      set length [expr {abs($bx - $x0) + abs($by - $y0)}]
+      set hops [expr {int(ceil(double($length) / $hop))}]
+      set group_input [sta::find_pin "[get_full_name $group_buffer]/A"]
+      for {set index 1} {$index < $hops} {incr index} {
+        set rx [expr {$x0 + ($bx - $x0) * $index / double($hops)}]
+        set ry [expr {$y0 + ($by - $y0) * $index / double($hops)}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $group_input] -buffer_name clkleaf \
+          -net_name clknet_leaf_far -location [list [expr {$rx / $dbu}] [expr {$ry / $dbu}]]
+        incr added
+      }
+      puts [format "leaf buffer: %d of the sinks of %s, up to %.0f um from it, %d repeaters" [llength $cluster] \
+        [$inst getName] [expr {double($far) / $dbu}] [expr {$hops - 1}]]
     }
   }
   return $added
 }
 
-puts "clock leaf buffers: [buffer_far_leaves 250 150]"
+puts "clock leaf buffers: [buffer_far_leaves 250 150 500]"
 
 # trunk geometry
 set rows [$block getRows]
