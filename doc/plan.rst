@@ -23,18 +23,20 @@ merge, the framing, the window timing and the register slave.
    * - level
      - module
      - instances
-     - planned cells
+     - synthesized cells
      - SRAM macros
    * - partition
      - ``eoc_partition``
      - ``u_partition0`` to ``u_partition3``
-     - 18,000 each
+     - 17,188 each
      - 1 x RM_IHPSG13_1P_256x64_c2_bm_bist, 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
    * - top
      - ``eoc_top``
      - 1
-     - 11,000 own
+     - 7,541 own
      - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+
+The placed levels hold many more standard cells than synthesis gives them, as listed under `Sizes`_.
 
 The partition has four parameters. The top instantiates it without overrides.
 
@@ -49,8 +51,8 @@ parameter                 default  legal    sets
 
 ``BARREL_DEPTH`` is the value that brings the partition nearest 18,000 cells in trial synthesis. Counted
 in the flat netlist without buffers and tie cells, the trial on the first complete RTL gave 14,287 cells
-at depth 8, 17,742 at 12, 18,495 at 13 and 20,426 at 16, so the depth stays at 12. The current RTL gives
-17,125 at 12. It can never be below 8, because one column
+at depth 8, 17,742 at 12, 18,495 at 13 and 20,426 at 16, so the depth stays at 12. The RTL of run 20 gives
+17,188 at 12. It can never be below 8, because one column
 can put eight words into one barrel.
 
 Data path
@@ -627,23 +629,283 @@ register and the port. In functional mode the gate passes the register unchanged
 Cell list
 =========
 
-``scripts/cell_list.tcl`` writes the approved list from the installed kit's Liberty at build time by
-removing cells only, and every cell outside it is ``dont_use`` in Yosys and OpenROAD. Of the 84 cells in
-the kit's typical library, 66 remain.
+The approved list is built from the kit's typical Liberty (``sg13g2_stdcell_typ_1p20V_25C``) at build
+time by ``scripts/cell_list.tcl``, which only removes cells. Each cell is judged by the attributes of
+its Liberty group, and a cell that several rules match is recorded under the first of them in the order
+of the table below. The remaining cells are written to ``build/cells/approved.txt`` and the removed
+ones, each with its rule, to ``build/cells/removed.txt``. Every cell outside the approved list is
+``dont_use`` in Yosys and OpenROAD. The script stops when a rule matches no cell, because the kit has
+then changed, and when the two drives of an AND-OR-invert or OR-AND-invert function rank differently by
+name and by area.
 
-==============================================  ============================================================
-removed group                                   cells
-==============================================  ============================================================
-latches other than the clock gates              ``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``, ``dllrq_1``
-tristate and bus-hold cells                     ``ebufn_2/4/8``, ``einvn_2/4/8``, ``sighold``
-delay cells                                     ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``dlygate4sd3_1``
-four-input multiplexer                          ``mux4_1``
-flop with both set and reset                    ``sdfbbp_1``
-weaker of two drives of an AOI or OAI cell      ``a21oi_1``
-==============================================  ============================================================
+On the installed kit the script reads 84 cells, removes 18 and keeps 66. Cell names below omit the
+``sg13g2_`` prefix.
 
-Synthesis and every repair step use only the list, and hold is fixed with buffers. The audit of each
-level's final netlist, tie, filler, clock and hold cells included, must show no instance outside it.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - rule
+     - removes
+     - cells removed
+   * - ``latch``
+     - every cell with a latch group, except the integrated clock gates
+       (``clock_gating_integrated_cell``)
+     - ``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``, ``dllrq_1``
+   * - ``tristate``
+     - every cell with a ``three_state`` output
+     - ``ebufn_2``, ``ebufn_4``, ``ebufn_8``, ``einvn_2``, ``einvn_4``, ``einvn_8``
+   * - ``bus_hold``
+     - every cell with a ``bus_hold`` driver type
+     - ``sighold``
+   * - ``delay``
+     - every ``dlygate`` cell whose single output passes its input
+     - ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``dlygate4sd3_1``
+   * - ``mux4``
+     - every cell with the ``mux4`` footprint
+     - ``mux4_1``
+   * - ``set_reset``
+     - every flop with both a clear and a preset
+     - ``sdfbbp_1``
+   * - ``weak_complex_gate``
+     - the weaker cell of each AND-OR-invert or OR-AND-invert function that the kit offers in exactly
+       two drives
+     - ``a21oi_1``
+
+The clock gates ``lgcp_1`` and ``slgcp_1``, the ties, the antenna diode, the fillers and the decaps stay
+on the list. Synthesis and every repair step use only the list, and hold is fixed with buffers. The
+audit of each level's final netlist, tie, filler, clock and hold cells included, must show no instance
+outside it.
+
+Sizes
+=====
+
+Placed cells by class
+---------------------
+
+The plan sized the partition at 18,000 cells and the top at 11,000 own cells, both counted as synthesized
+logic without buffers and ties. The placed levels also hold the cells that the flow adds: the clock
+trees, the buffers of repair, hold, ports and scan enable, the ties, the antenna diodes and the fill.
+``scripts/cell_breakdown.tcl`` (``make cell-breakdown``) sorts every instance of a level's database into
+the classes below by the names and masters that the flow's commands give it (``place*`` from
+timing-driven global placement, ``fanout*``, ``wire*`` and ``max_length*`` from ``repair_design``,
+``rebuffer*`` from ``repair_timing``, ``hold*`` from hold repair, ``clkbuf_*`` and ``clkload*`` from the
+tree builder, for example). It fails when an instance falls in no class, or when the classes do not add
+up to every instance of the block.
+
+The partition's figures are from ``build/eoc_partition/9_final.odb`` of run 20 (signed off again as run
+25), and the top's from the routed database of run 24 (signed off as run 28). Areas are the masters'
+outlines. Sign-off's own counts of the same databases agree: 25,701 and 18,292 placed cells, 17,188 and
+7,541 logic cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - class
+     - partition cells
+     - partition area (um2)
+     - top own cells
+     - top own area (um2)
+   * - synthesized flops
+     - 3,977
+     - 252,557
+     - 3,150
+     - 200,096
+   * - synthesized clock gates
+     - 118
+     - 3,640
+     - 96
+     - 2,961
+   * - synthesized combinational
+     - 13,093
+     - 127,645
+     - 4,295
+     - 40,628
+   * - scan enable tree
+     - 585
+     - 5,808
+     - 464
+     - 4,625
+   * - clock tree buffers
+     - 1,600
+     - 72,576
+     - 1,522
+     - 66,440
+   * - clock tree dummy loads
+     - 199
+     - 1,638
+     - 148
+     - 951
+   * - hold buffers
+     - 732
+     - 5,313
+     - 1,908
+     - 13,989
+   * - port buffers
+     - 466
+     - 3,455
+     - 157
+     - 1,198
+   * - strip buffers
+     - 0
+     - 0
+     - 1,488
+     - 14,936
+   * - repair buffers
+     - 4,058
+     - 31,883
+     - 2,318
+     - 27,907
+   * - repair gate clones
+     - 0
+     - 0
+     - 0
+     - 0
+   * - tie cells
+     - 838
+     - 6,082
+     - 732
+     - 5,313
+   * - antenna diodes
+     - 35
+     - 191
+     - 2,014
+     - 10,963
+   * - standard cells without fill
+     - 25,701
+     - 510,786
+     - 18,292
+     - 390,005
+   * - tap cells
+     - 0
+     - 0
+     - 0
+     - 0
+   * - fillers
+     - 64,754
+     - 735,273
+     - 125,098
+     - 1,702,553
+   * - decaps
+     - 0
+     - 0
+     - 0
+     - 0
+   * - SRAMs
+     - 3
+     - 285,714
+     - 2
+     - 192,533
+   * - hardened blocks
+     - 0
+     - 0
+     - 4
+     - 6,299,597
+   * - all instances
+     - 90,458
+     - 1,531,773
+     - 143,396
+     - 8,584,688
+
+The kit has no tap cell, and the decaps are approved but never placed, because they break M1.b on this
+kit. No repair in these runs cloned a gate.
+
+These counts replace the plan's estimates. The partition is 17,188 synthesized and 25,701 placed
+standard cells, and the top has 7,541 synthesized and 18,292 placed own standard cells. No cell is added
+or removed to meet an estimate.
+
+Partition cells
+---------------
+
+Synthesis gives the partition 17,188 cells at ``BARREL_DEPTH`` 12 (3,977 flops, 118 clock gates and
+13,093 combinational cells), 4.5% under the 18,000 of the plan. The other 8,513 placed cells are the
+flow's, and the 18,000 never counted them.
+
+* Repair buffers (4,058): 3,127 are kept from the repair inside timing-driven global placement, which
+  found 963 nets over the Liberty fanout limit of 8 at its first pass. ``repair_design`` added 915 more
+  over placement, the clock tree stage, global routing and the ECO, and ``repair_timing`` 16. Of the
+  4,058, 3,722 are ``sg13g2_buf_1``.
+* Clock tree (1,600 buffers and 199 dummy loads), described under `Clock tree size`_.
+* Ties (838): every tie load has its own tie cell. 721 of them hold SRAM pins, mostly the bit masks,
+  the BIST inputs and the write data of the barrel banks' read port, and 117 hold flop data inputs.
+* Hold buffers (732): 731 from ``repair_timing``, 449 of them at the clock tree stage and the rest at
+  global routing and in the ECO, and one inserted by the ECO's own hold step.
+* Scan enable tree (585): 4,095 scan enable pins in groups of eight, four levels deep.
+* Port buffers (466): 456 from ``buffer_ports`` and 10 on the scan, reset and test mode ports.
+* Antenna diodes (35).
+
+By area the synthesized logic is 383,842 um2 of the 510,786 um2, and the clock tree buffers are the
+largest flow class with 72,576 um2 (14.2%). The floorplan's growth factors hold in product. Placement
+(run 20's ``5_place.odb``, 428,538 um2) added 11.7% to the synthesized area against the estimated 13%,
+and the clock tree, hold buffers and later repair added 19.2% of the placed area against 18%, 17.3% of it
+for the tree and its dummy loads. Together that is a factor of 1.331 against the estimated 1.333, and the
+routed partition stands at 51.4% utilization against the 52% target.
+
+Top cells
+---------
+
+The plan estimated the top's own logic at 11,000 cells averaging 24.3 um2, a quarter of them flops. The
+top's units hold mostly registers (receive buffers, counters, APB, transfer and snapshot registers), and
+synthesis gives them 7,541 cells: 3,150 flops (42%), 96 clock gates and 4,295 combinational cells. The
+flops are 400 more than estimated and the other cells 3,859 fewer, with an average of 32.3 um2, so the
+synthesized area of 243,685 um2 is 9% under the estimated 267,300 um2.
+
+The flow adds 10,751 own cells to them, against the 1,488 strip buffers and 5% of growth estimated:
+
+* Repair buffers (2,318): 1,656 from timing-driven global placement, 566 from ``repair_design``, 518 of
+  those ``wire*`` buffers of the 1,000 um wire length limit, and 96 from ``repair_timing``.
+* Antenna diodes (2,014): 1,914 on the nets that cross a partition's edge, whose antenna areas the
+  partition's view does not carry, and 100 from ``repair_antennas``.
+* Hold buffers (1,908), all from ``repair_timing``, 1,528 of them at the clock tree stage.
+* Clock tree (1,522 buffers and 148 dummy loads), described under `Clock tree size`_.
+* Strip buffers (1,488), one under each north port.
+* Ties (732): 508 hold SRAM pins, 218 hold flop resets inactive, 5 feed synchronizer first stages and
+  one feeds the output buffer of the tied-high ``pready``.
+* Scan enable tree (464) and port buffers (157).
+
+The top's own standard cells come to 390,005 um2 against the 0.304 mm2 estimated. Placed (run 21, the
+placement of run 24) the top had 12,406 own cells and 292,516 um2, and the clock tree, hold buffers,
+diodes and later repair added 5,886 cells and 97,489 um2.
+
+Clock tree size
+---------------
+
+``clock_tree_synthesis`` clusters the sinks in groups of eight within 60 um and inserts a buffer every
+buffer distance along the tree's longer wires. The top's tree adds the trunk to the four partition pins,
+the balance stages and the far-leaf buffers of its clock tree stage. The dummy loads are the tree
+builder's own balancing cells, mostly ``sg13g2_inv_1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 22 14
+
+   * - level and run
+     - buffer distance (um)
+     - clock buffers
+     - of them delay buffers
+     - dummy loads
+     - buffer masters
+     - buffer area (um2)
+   * - partition, run 20
+     - 100
+     - 1,600
+     - 72
+     - 199
+     - all ``sg13g2_buf_16``
+     - 72,576
+   * - top, run 24
+     - 100
+     - 1,522
+     - 57
+     - 148
+     - 1,410 ``sg13g2_buf_16``, 101 ``sg13g2_buf_8``, 11 ``sg13g2_buf_2``
+     - 66,440
+
+The partition's tree serves 3,977 flops and 118 clock gates. In run 20 the tree builder chose
+``sg13g2_buf_16`` (45.36 um2) for every one of its 1,528 buffers and 72 delay buffers, so that the tree
+takes 14.2% of the partition's standard-cell area. Each row names its buffer distance, because the
+distance sets how many buffers the tree's wires carry.
 
 Floorplan
 =========
