@@ -1028,12 +1028,30 @@ repeaters, and TopMetal1 carries the north-south links and the clock trunk. The 
 partition 3's east channel to the receive buffers at the centre, is about 4,200 um. TopMetal2 carries only
 the top's power grid, which joins the partitions' TopMetal1 supply pins.
 
-The top's core is the die less the partitions and the channels between them, 2.394 mm2. The placed top
-has 0.292 mm2 of standard cells (7,544 synthesized cells without buffers and ties, the 1,488 strip
-buffers, repair and scan) and 0.193 mm2 of banks, a utilization of 20.2% at placement against the 54%
-target. A band at least 136.97 um tall along the whole 10,000 um cannot reach that target in any
-rectangular floorplan with a row of these macros, so the target stays, is measured by the project's own
-script and is listed with its figure while it is missed.
+Top strip utilization
+^^^^^^^^^^^^^^^^^^^^^
+
+The top strip is the core outside the four partitions: the band, the three rows of the north strip, the
+two 20 um channels and the 10 um margins beside the partitions, 2.394 mm2 in all. Its utilization counts
+the standard cells (no filler, decap or tap) and the two output buffer banks over that area.
+
+The band cannot be lower than one bank and its halo, 136.97 um plus 10 um, which takes 39 rows, and it
+runs the whole 10,000 um of the south edge because the partitions stand on it. Without any row above the
+banks the strip would be the 2.394 mm2 less the 20 rows (0.756 mm2), 1.638 mm2. The routed top of run 24
+places 0.390 mm2 of cells and 0.193 mm2 of banks, so even that strip would be filled to 35.6%, which is
+the upper bound of this floorplan. The target of 54%, and the outline goal derived from it (7.49 mm2
+against 8.81 mm2), would need a band about 60 um lower than one bank. Both stay open (DR-12), measured at
+24.3% in run 24 by the project's floorplan check.
+
+The 20 rows above the banks carry the east-west routing over them. The banks block Metal1 to Metal4 over
+1.43 mm at the centre of the band, so every net between the two halves of the band crosses there, on
+Metal5 over the banks or on Metal3 and Metal5 in the rows above them. In run 24, 328 nets crossed the
+middle of the west bank (x = 4,600 um): 180 on Metal5 over the bank and 183 on Metal3 in the rows above it,
+some on both. Most are configuration and stream nets. The mask transfer and shadow registers of
+partitions 2 and 3 sit west of the banks next to the APB pins, while their partitions lie east of them,
+and the receive buffer of partition 1 spreads over the rows above the west bank. The rows also hold logic
+(the formatter and receive buffers), so each row fewer raises the utilization by 0.4 to 0.8 points (3.78 um x
+10,000 um of strip) but takes both routing and placement room from the crossing.
 
 Clock tree
 ==========
@@ -1044,7 +1062,10 @@ registers are balanced to the partition pins plus the partitions' insertion dela
 partition's Liberty views give it, with the mean of the slow-corner and fast-corner gaps brought to zero,
 because the trunk's delay scales with the corner more than the register tree's (runs/second_pass.rst).
 Leaf nets of the tool's tree whose sinks lie more than 250 um from their driver get a buffer at the
-sinks. The partition streams cross up to half the strip, so their setup and hold are judged in a flat
+sinks, and repeaters at most 500 um apart on the way, since a 1,256 um leaf wire extracted 0.33 pF against
+the 0.30 pF limit. After routing, the ECO stage balances the trunk again on the extracted wires: each
+branch gets ``sg13g2_buf_2`` stages in front of its pin buffer until it is within half a stage of the
+latest, and the registers are balanced against the partitions once more. The partition streams cross up to half the strip, so their setup and hold are judged in a flat
 run of both levels, and hold is fixed with buffers only.
 
 SRAM clock pins are connected by script after clock tree synthesis to a level of the register tree that

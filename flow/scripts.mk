@@ -43,6 +43,41 @@ $(FLAT_PASSES): $(FLAT_DIR)/%.pass: $(FLAT_DIR)/%.stamp
 	@tail -1 $(FLAT_DIR)/$*.rpt
 	@grep "^FLAT TIMING PASS" $(FLAT_DIR)/$*.rpt > $@
 
+# partition views against flat timing
+# Every session times the top once flat, from the inputs of flat timing, and once against the
+# partition's Liberty views, and the comparison reads both tables of slack per path class. A session
+# that fails only on its slack is kept, since that slack is what the comparison reports.
+DISTANCE_DIR ?= build/abstract_distance
+DISTANCE_SESSIONS ?= func_slow func_fast scan_shift_fast
+DISTANCE_ABSTRACT_LIB_SLOW ?= $(ABSTRACT_DIR)/$(PARTITION)_slow.lib
+DISTANCE_ABSTRACT_LIB_FAST ?= $(ABSTRACT_DIR)/$(PARTITION)_fast.lib
+DISTANCE_REPORTS := $(foreach view,flat abstract,$(foreach session,$(DISTANCE_SESSIONS),$(DISTANCE_DIR)/$(view)_$(session).rpt))
+DISTANCE_ENV = $(FLAT_ENV) ABSTRACT_LIB_SLOW=$(DISTANCE_ABSTRACT_LIB_SLOW) ABSTRACT_LIB_FAST=$(DISTANCE_ABSTRACT_LIB_FAST)
+
+# session name VIEW_MODE_CORNER
+distance_view = $(firstword $(subst _, ,$(1)))
+distance_session = $(patsubst $(call distance_view,$(1))_%,%,$(1))
+
+abstract-distance: $(DISTANCE_DIR)/abstract_distance.rpt
+
+$(DISTANCE_REPORTS:.rpt=.stamp): $(DISTANCE_DIR)/%.stamp: $(FLAT_INPUTS) $(DISTANCE_ABSTRACT_LIB_SLOW) \
+  $(DISTANCE_ABSTRACT_LIB_FAST) FORCE
+	$(call content_stamp,$(DISTANCE_ENV))
+
+$(DISTANCE_REPORTS): $(DISTANCE_DIR)/%.rpt: $(DISTANCE_DIR)/%.stamp
+	@rm -f $@ $(@:.rpt=.pins)
+	@echo "abstract distance session $*"
+	@$(DISTANCE_ENV) VIEW=$(call distance_view,$*) MODE=$(call flat_mode,$(call distance_session,$*)) \
+	  CORNER=$(call flat_corner,$(call distance_session,$*)) PIN_SLACK_FILE=$(@:.rpt=.pins) \
+	  sta -exit -no_init -threads $(NUM_THREADS) scripts/flat_timing.tcl > $@.log 2>&1 || true
+	@if ! grep -q "^path classes: " $@.log; then grep -E "^(FAIL|path classes not computed)" $@.log | head -20; \
+	  tail -1 $@.log; echo "failed, see $@.log"; exit 1; fi
+	@grep -E "^(FLAT|ABSTRACT) TIMING" $@.log
+	@mv $@.log $@
+
+$(DISTANCE_DIR)/abstract_distance.rpt: $(DISTANCE_REPORTS) scripts/abstract_distance.py
+	@scripts/abstract_distance.py $(DISTANCE_DIR) $(DISTANCE_SESSIONS) --output $@
+
 # clock reports
 # The top's report adds each partition's insertion delay from the partition's report. The marker
 # holds the report's key lines, so the top runs again when a partition figure changes.
@@ -85,4 +120,4 @@ $(CLOCK_REPORT_DIR)/$(TOP).stamp: $(CLOCK_TOP_ODB) $(CLOCK_TOP_SPEF_SLOW) $(CLOC
 $(CLOCK_REPORT_DIR)/$(TOP).done: $(CLOCK_REPORT_DIR)/$(TOP).stamp
 	$(call clock_report,$(TOP),$(CLOCK_TOP_ENV))
 
-.PHONY: flat-timing clock-report
+.PHONY: flat-timing abstract-distance clock-report

@@ -1,0 +1,113 @@
+Third pass: closure of both levels
+==================================
+
+This pass starts from run 24 (top) and run 20 (partition) and works through the top's misses by class:
+setup at one clock-gate enable, capacitance at twelve pins, the flat timing of the hierarchy, and the
+top's register tree. Runs 30 to 36 are in the run table. All flow runs used 8 threads unless a line says
+otherwise, and experiments ran on copies in a scratch folder.
+
+Partition tree and input hold budget (run 30)
+---------------------------------------------
+
+The partition's tree had 1,528 clock buffers, every one ``sg13g2_buf_16``, and 199 dummy loads for
+3,977 flops. A fanout of 8 needs about 500 leaf buffers and 120 gated roots, so most of the rest were
+the H-trees' straight-run repeaters every 100 um (520 buffers drove two loads). Three trees were built
+on a copy of run 20's placement::
+
+   buffer list              distance   clock buffers   largest fanout   placed setup (slow)
+   every approved buffer    100 um     1,528           8                -0.237 ns (run 20)
+   sg13g2_buf_2, _4, _8     100 um     1,528           8                -0.068 ns
+   every approved buffer    150 um     1,286           8                 0.000 ns
+   every approved buffer    200 um     1,170           16               -0.005 ns
+   sg13g2_buf_4, _8         200 um     1,170           16               +0.027 ns
+
+At 200 um eight gated roots of the column queue drove 16 branches, over the fanout limit, so the flow
+now takes 150 um. A list without ``sg13g2_buf_16`` did not change the count, since the count follows
+the topology, and the tool still chose ``sg13g2_buf_16`` for half the buffers.
+
+The flat timing of run 24 failed hold by 0.023 ns at 638 column inputs of partition 2, because the top's
+trunk reached the partitions' ``clk`` pins up to 0.13 ns apart while the strip buffers feed all four
+against one mean arrival. The partition's inputs from the top now take -0.1 ns as their earliest
+arrival in both modes (doc/constraints.rst), so that the partition's own hold repair delays them. Hold
+buffers rose from 449 to 1,224 at the tree stage.
+
+Run 30 rebuilt the partition from synthesis with both changes::
+
+   placed                   setup WNS 0.000 ns, TNS 0.000 ns (slow); hold WNS 0.019 ns, TNS 0.000 ns (fast)
+   register arrival slow: 3977 sinks, min 2.074, mean 2.303, max 2.408, spread 0.334 ns
+   routed globally          setup WNS 0.039 ns, TNS 0.000 ns (slow); hold WNS 0.030 ns, TNS 0.000 ns (fast)
+   extracted 8_route        setup WNS 0.140 ns, TNS 0.000 ns (slow); hold WNS -0.015 ns, TNS -0.017 ns (fast)
+   repaired                 setup WNS 0.140 ns, TNS 0.000 ns (slow); hold WNS 0.060 ns, TNS 0.000 ns (fast)
+   eco routed: 0 router markers, 0 antenna nets after 1 repair rounds, no unrouted nets
+   extracted                setup WNS 0.139 ns, TNS 0.000 ns (slow); hold WNS 0.037 ns, TNS 0.000 ns (fast)
+
+The floorplan check reads 51.0% (505,514 um2 of cells, 285,714 um2 of SRAMs), the scan shift and the
+cell audit pass.
+
+Top register tree (experiments on run 24's placement)
+-----------------------------------------------------
+
+The top's registers spread over 0.82 ns at the slow corner in run 24. Three trees were built on a copy of
+its placement, against the partition views of run 20::
+
+   tree                                    spread slow / fast   balance stages   hold buffers   placed setup
+   run 24 (tool's tree, leaf buffers)      0.821 / 0.677 ns     2                1,230          -0.273 ns
+   leaf repeaters every 500 um             0.991 / 0.666 ns     11               1,477          +0.027 ns
+   as above, -balance_levels               identical            11               1,477          +0.027 ns
+   spine to 8 regional taps, one tree      1.550 / 0.758 ns     9                844            -0.027 ns
+   below each tap and each clock gate
+
+The regional design put a buffered H-tree along the band to a tap at the centre of each 1,250 um
+region and let the tool build one tree below each tap and below each of the 96 clock gates. The taps
+came within 0.09 ns of each other after one delay stage, but only 196 of the 3,150 sinks hang on the
+taps directly; the rest sit behind clock gates, whose trees the tool builds without balancing them
+against each other, and those set the spread. It was not kept. The far-leaf repeaters were kept for the
+capacitance limit (below), at the cost of 0.17 ns more spread at the slow corner. A tree designed by
+gated domain, with each gate's tree balanced to the others, is still open.
+
+Capacitance and the hold chain (ECO probe on run 24's routed database)
+-------------------------------------------------------------------------
+
+The ECO was changed in four ways and tried on a copy of run 24's routed database up to the reroute:
+
+* The trunk is balanced on the extracted wires (``flow/top/trunk_balance.tcl``). On run 24 it took the
+  partitions' ``clk`` spread from 0.161 to 0.045 ns (slow) and 0.052 to 0.020 ns (fast) with four
+  ``sg13g2_buf_2`` stages, and the registers from -0.336 / -0.070 ns to -0.103 / +0.032 ns after the
+  partitions' registers (slow / fast).
+* Nets over the capacitance limit on the extraction get a buffer halfway along. Six data nets were
+  split (``wire10263`` and five more). The other six pins are clock nets: three far-leaf drivers and
+  three wire buffers that repair_design had put on the far-leaf nets at the tree stage. They are left to
+  the tree stage, whose far-leaf repeaters now keep those wires under 500 um.
+* A load of a hold-buffer chain that lies on a setup-critical path is moved in front of the chain when
+  setup gains and no hold slack through it falls under 0.06 ns. The enable of
+  ``g_stream[1].u_receiver.u_head_gate`` went from -0.526 to -0.327 ns in four passes (the chain behind
+  ``read_pointer_q[2]`` branches, and each pass found the next branch on the worst path)::
+
+     bypassed: place6823/A moved in front of hold9063, setup -0.526 to -0.492 ns, hold 0.418 ns
+     bypassed: fanout8113/A moved in front of hold8983, setup -0.492 to -0.387 ns, hold 0.265 ns
+     bypassed: fanout8115/A moved in front of hold8585, setup -0.387 to -0.327 ns, hold 0.326 ns
+
+  repair_timing then reached +0.055 ns, where the worst paths are the north column inputs through the
+  dont_touch strip buffers (+0.06 ns), which no repair may change.
+* ``size_up_worst_path`` skips dont_touch cells and stops at a port.
+
+Two faults of the new code were found on the probe and fixed before any committed run: the path's pins
+come from the endpoint backwards, and path ends from ``find_timing_paths`` go stale once the netlist
+changes (a crash in ``sta::Path::vertex``); candidates are now collected by name first.
+
+Congestion over the banks
+-------------------------
+
+Run 24's global-route congestion report names its hot spots at x = 4,975 and 5,640 um, y = 137 to 223 um,
+over and just above the banks. Its guides show 328 nets crossing x = 4,600 um, the middle of the west
+bank: 180 on Metal5 over the bank and 183 on Metal3 in the rows above, with the column mask and its
+transfer and shadow registers, the stream receivers and the clock tree the largest groups. Placement put
+the mask registers of partitions 2 and 3 (``g_mask[2]``, ``g_mask[3]`` and ``column_mask_shadow``) west of
+the banks, next to the APB pins at x = 4,243 to 4,275 um, while those partitions lie east of the banks.
+Moving those registers does not remove the crossing, since the 100 mask bits of partitions 2 and 3 must
+cross the banks between the APB registers and the partitions in one form or another.
+
+A copy of the top with 12 rows above the banks (instead of 20) was placed, but its tree stage stopped in
+the far-leaf buffer insertion with ``RSZ-0086 metersToDbu(-2.998799992428758e-05) cannot convert negative
+distances``, with the committed tree script and with run 24's alike. The cause was not found in this pass,
+so the 12-row band was not judged at global route.
