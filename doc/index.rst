@@ -13,4 +13,5 @@ Four hardened partitions read one column per cycle each, and the top merges thei
    interface
    design_review
    constraints
+   integration
    model_check

@@ -395,5 +395,7 @@ net at x = 250 + 500k um (k = 0 to 19), where the strap centre lines lie at y = 
 y = 41.37 um (``VSS``). These 20 points a net are the sources of the top's IR drop analysis. The
 partitions are supplied through their TopMetal1 pins by the top's grid.
 
-The pin order files for the matrix (north) and serializer (south) neighbours are produced by the flow
-with the floorplan of each level, one line per pin with its name, edge, layer and x position in um.
+The pin order files for the matrix (north) and serializer (south) neighbours are ``doc/pins/eoc_top_north.csv``
+and ``doc/pins/eoc_top_south.csv``. They are generated from the routed top by ``make pin-orders``
+(``scripts/pin_order.tcl``), one row per pin with its port, bit, column or group, edge, layer and centre, and
+the chip integration notes describe them.

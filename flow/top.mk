@@ -160,7 +160,7 @@ $(TOP_ROUTE_SPEF) &: $(TOP_DIR)/8_route_extract.stamp
 	$(call run_logged,$(TOP_DIR)/8_route_extract.log,$(TOP_ENV) ROUTE_STAGE=8_route $(OPENROAD) flow/extract.tcl)
 	@grep -E "^extracted" $(TOP_DIR)/8_route_extract.log
 
-$(TOP_DIR)/8_eco.stamp: $(TOP_DIR)/8_route.odb $(TOP_ROUTE_SPEF) flow/eco.tcl $(TOP_INPUTS) FORCE
+$(TOP_DIR)/8_eco.stamp: $(TOP_DIR)/8_route.odb $(TOP_ROUTE_SPEF) flow/eco.tcl flow/top/trunk_balance.tcl $(TOP_INPUTS) FORCE
 	$(call content_stamp)
 
 $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco.stamp

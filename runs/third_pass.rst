@@ -111,3 +111,10 @@ A copy of the top with 12 rows above the banks (instead of 20) was placed, but i
 the far-leaf buffer insertion with ``RSZ-0086 metersToDbu(-2.998799992428758e-05) cannot convert negative
 distances``, with the committed tree script and with run 24's alike. The cause was not found in this pass,
 so the 12-row band was not judged at global route.
+
+The cause was found later in the pass: the tool leaves its buffers where the H-tree puts them until the
+next legalization, and in the lower band one branch buffer (``clkbuf_1_0_8_clk``) stood at y = -122 um,
+below the die. The far-leaf insertion took its position as the start of the repeater line and the
+group buffer's position from a sink behind it at y = -30 um. The 20-row band never had a buffer outside
+the die, so the committed runs were not affected, but the insertion must legalize the tree first. That
+change was left out of this pass, so that the top of the sign-off run matches the one measured here.

@@ -90,15 +90,20 @@ set state [trunk_state]
 trunk_report "trunk before" $state
 
 # branches to the latest one
+# The target is the latest branch before any stage goes in. A moving target let the branches overtake
+# each other by a stage at a time and delayed all four by 0.37 ns in twelve passes.
 set step 0.075e-9
-for {set pass 0} {$pass < 12} {incr pass} {
+proc branch_arrivals {state} {
   set late [dict create]
   dict for {name corners} [dict get $state partitions] {
     dict set late $name [expr {([dict get $corners slow] + [dict get $corners fast]) / 2}]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $late]]
+  return $late
+}
+set latest [tcl::mathfunc::max {*}[dict values [branch_arrivals $state]]]
+for {set pass 0} {$pass < 6} {incr pass} {
   set added 0
-  dict for {name arrival} $late {
+  dict for {name arrival} [branch_arrivals $state] {
     if {$latest - $arrival <= $step / 2} continue
     set driver [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]
     set buffer ""
@@ -120,11 +125,13 @@ for {set pass 0} {$pass < 12} {incr pass} {
 trunk_report "trunk branches" $state
 
 # registers against the partitions
+# Stages go on the earlier side only, so the gap shrinks towards zero without changing sign twice.
 set register_head [[ord::get_db_block] findInst clk_register_head]
 set trunk_head [[ord::get_db_block] findInst clk_trunk_0]
 if {$register_head eq "NULL" || $trunk_head eq "NULL"} {
   error "no clk_register_head or clk_trunk_0 in the database"
 }
+set first_sign 0
 for {set pass 0} {$pass < 12} {incr pass} {
   set gaps {}
   foreach corner {slow fast} {
@@ -132,7 +139,9 @@ for {set pass 0} {$pass < 12} {incr pass} {
     lappend gaps [expr {[dict get $state registers $corner] - $partition_mean - [dict get $trunk_insertions $corner]}]
   }
   set gap [trunk_mean $gaps]
-  if {abs($gap) <= $step / 2} break
+  set sign [expr {$gap > 0 ? 1 : -1}]
+  if {abs($gap) <= $step / 2 || ($first_sign != 0 && $sign != $first_sign)} break
+  set first_sign $sign
   trunk_delay_stage [expr {$gap > 0 ? $trunk_head : $register_head}]
   restore_parasitics
   set state [trunk_state]

@@ -1,0 +1,723 @@
+================
+Chip integration
+================
+
+``eoc_top`` is placed in the chip as one hard block, a strip 10,000 um wide between the pixel matrix to
+the north and the serializers and pad ring to the south. It meets the matrix with 1,488 pins on its north
+edge and the rest of the chip with 160 pins on its south edge, and it takes its supply from the pad ring on
+TopMetal2. Inside it the four ``eoc_partition`` instances are hardened blocks, each under one sub-matrix
+of 50 columns.
+
+Figures below name the run that measured them, numbered as in the run table (Runs). The partition's
+signed-off figures are those of runs 20 and 25 (one database), and the top's those of runs 24 and 28 (one
+database). Each table is to be brought up to date with the run that replaces them.
+
+Placement in the chip
+=====================
+
+Outline
+-------
+
+The origin is the south-west corner of the die, and the block is placed unrotated (R0), so that chip column
+C of the matrix lies over x = 50C to 50C + 50 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+     - run
+   * - die
+     - 0 to 10,000.00
+     - 0 to 880.74
+     - 24
+   * - core rows
+     - 0 to 9,999.84
+     - 3.78 to 876.96
+     - 24
+   * - band (59 rows, top logic and output buffer banks)
+     - 0 to 10,000.00
+     - 3.78 to 226.80
+     - 24
+   * - partition p (p = 0 to 3)
+     - 2,500p + 10 to 2,500p + 2,490
+     - 226.80 to 861.84
+     - 24
+   * - north strip (3 rows, one buffer for each north port)
+     - 0 to 10,000.00
+     - 865.62 to 876.96
+     - 24
+   * - output buffer banks (MX, pins facing north)
+     - 4,287.17 to 4,990.00 and 5,010.00 to 5,712.83
+     - 3.78 to 140.75
+     - 24
+
+Pins
+----
+
+Signal pins lie on the north and south edges only, all on Metal4. The east and west edges have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - shape (um)
+     - centre line
+     - contents
+   * - north
+     - 1,488
+     - 0.24 wide, 0.80 long
+     - y = 880.34 um
+     - ``col_data_i``, ``col_fast_or_i``, ``col_select_o``, ``ts_query_o``, ``ts_tag_o``
+   * - south
+     - 160
+     - 0.20 wide, 0.80 long
+     - y = 0.40 um
+     - clocks, resets, output stream, window strobe, APB and scan
+
+Every north pin lies exactly over the partition pin that it serves. Behind each north input is one
+``sg13g2_buf_2`` in the strip, and each north output is driven by one ``sg13g2_buf_4`` in the strip (run 24).
+
+The supply pins ``VDD`` and ``VSS`` are the top's TopMetal2 straps, 2.2 um wide and running the whole width
+of the die, twelve for each net at a pitch of 75.6 um. The ``VDD`` straps lie at y = 45.57 to 866.00 um and
+the ``VSS`` straps at y = 41.37 to 872.97 um (run 24).
+
+Exact pin positions are in the pin order files (see `Pin order files`_).
+
+Channels and layers
+-------------------
+
+The partitions are 20 um apart, at x = 2,490 to 2,510, 4,990 to 5,010 and 7,490 to 7,510 um, and leave
+10 um at the east and west edges of the die. The channels carry the TopMetal1 feeder pairs that join the
+band's grid to the TopMetal2 straps and to the strip. Every north port meets only its strip buffer and its
+partition pin, so the only signals between the band and the strip are those of the clock tree. In run 24
+the tree put five of its buffers in the strip above the centre channel and ran three Metal2 wires
+of 635 um north from the band, one in that channel (x = 4,992.00 um) and two along the east edge of
+partition 1 (x = 4,985.28 and 4,985.76 um), inside its outline but clear of its obstructions.
+
+The partition's view blocks every layer that it uses, Metal1 to TopMetal1, so the top routes nothing else
+over a partition but its TopMetal2 straps. The table gives the routed wire of the top by layer (run 24,
+from the final layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - signal wire (um)
+     - over the partitions
+     - supply use
+   * - Metal1
+     - 0
+     - none
+     - rails of the band and the strip
+   * - Metal2
+     - 286,009
+     - two clock wires, 1,270 um
+     - none
+   * - Metal3
+     - 870,418
+     - none
+     - none
+   * - Metal4
+     - 69,463
+     - none
+     - none
+   * - Metal5
+     - 607,336
+     - none
+     - straps over the output buffer banks
+   * - TopMetal1
+     - 2,697
+     - none
+     - band straps and channel feeders
+   * - TopMetal2
+     - 0
+     - none
+     - straps over the whole die, 158,720 um of them over the partitions
+
+Every layer from Metal1 to TopMetal2 is used inside the outline, so the chip routes nothing over the
+block. Its wires end at the north and south pins and at the supply straps.
+
+Pin order files
+===============
+
+The flow writes the pin order of the two edges from the routed top with ``make pin-orders``
+(``scripts/pin_order.tcl``), which reads ``build/eoc_top/9_final.odb`` by default (``PIN_ODB`` names
+another database). Pins are placed at the top's floorplan and do not move in later stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - neighbour
+     - columns besides the pin name, port, bit and direction
+   * - ``doc/pins/eoc_top_north.csv``
+     - pixel matrix
+     - ``sub_matrix``, ``column``, ``row``, ``stamp_bit``, then ``edge``, ``layer``, ``x_um``, ``y_um``,
+       ``width_um``, ``length_um``
+   * - ``doc/pins/eoc_top_south.csv``
+     - serializers, chip controller, test controller and pad ring
+     - ``group`` (``clock``, ``reset``, ``stream``, ``window``, ``apb``, ``scan``), then the same position
+       columns
+
+Lines that begin with ``#`` are comments, and the first line that follows them is the header. Rows are in
+ascending x, and x and y are the centre of the pin shape in um. The script stops without writing either
+file when a port of the RTL has no pin or more than one, when a pin lies off its edge, when two pins
+overlap, when a column's fast-OR or select pin lies outside its 50 um column, or when a sub-matrix's pins do
+not repeat those of sub-matrix 0 at the 2,500 um partition pitch.
+
+North edge order
+----------------
+
+Chip column C = 50p + c is column c of sub-matrix p, counted from the west edge. Pixel row r of a selected
+column comes back on bus line r of its sub-matrix, and ``COLUMN_MASKi`` bit j masks chip column 32i + j.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - bit
+     - meaning
+     - pin centre x (um)
+   * - ``col_data_i``
+     - 256p + r
+     - bus line r (pixel row r) of sub-matrix p
+     - 2,500p + 25.84 + 9.6r
+   * - ``col_fast_or_i``
+     - C = 50p + c
+     - fast-OR of chip column C
+     - midway between two bus lines, 15.44 to 34.24 east of 50C (run 24)
+   * - ``col_select_o``
+     - C = 50p + c
+     - select of chip column C
+     - as for ``col_fast_or_i``
+   * - ``ts_query_o``
+     - 8p + k
+     - bit k of the stamp queried in sub-matrix p
+     - 2,500p + 1,144.24 to 2,500p + 1,249.84, bit k rising with x
+   * - ``ts_tag_o``
+     - 8p + k
+     - bit k of the stamp for new hits in sub-matrix p
+     - 2,500p + 1,259.44 to 2,500p + 1,365.04, bit k rising with x
+
+Note that the fast-OR and select pins are not at a uniform pitch. They take the free slots between bus lines
+inside their column, so successive select pins lie 38.4 to 67.2 um apart and successive fast-OR pins 42.4
+to 57.6 um apart (run 24). The matrix must take the position of each pin from the north file.
+
+South edge order
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group of pins
+     - x (um)
+     - pitch (um)
+   * - scan chains 4p to 4p + 3 of partition p, ``scan_in_i`` then ``scan_out_o``
+     - 2,500p + 1,699.68 to 2,500p + 1,706.40
+     - 0.96
+   * - ``scan_out_o[18:16]``, ``scan_in_i[18:16]``, ``test_mode_i``, ``scan_en_i``, the APB port,
+       ``presetn``, ``pclk``
+     - 4,093.44 to 4,275.84
+     - 1.92
+   * - ``clk``, between the output buffer banks
+     - 4,999.68
+     -
+   * - ``ser_data_o``, ``ser_valid_o``, ``ser_ready_i``, ``rst_n``, ``window_strobe_i``
+     - 5,723.52 to 5,790.72
+     - 1.92
+
+Clocks
+======
+
+``clk`` (7.5 ns) comes from the serializer's PLL and ``pclk`` (25 ns) from the chip controller, and the two
+are asynchronous. Both enter on the south edge, each driven in the constraints by an ``sg13g2_buf_8``.
+``clk`` feeds a balanced trunk to the four partition clock pins and the tree of the top's registers, and
+``pclk`` feeds the APB slave alone.
+
+The table gives the clock arrival after the clock pin, from the flow's clock report on the extracted
+routed top (run 24) and from sign-off (run 28) for the typical corner. A partition's register arrival is
+the arrival at its clock pin plus the partition's insertion delay, 2.184 ns (slow) and 0.975 ns (fast) from
+the loads of its clock pin to the mean of its registers in the partition's clock report (run 20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin x (um)
+     - corner
+     - top registers, mean (min to max), ns
+     - partition clock pins, ns
+     - partition registers, mean, ns
+     - run
+   * - ``clk``
+     - 4,999.68
+     - slow_1p08V_125C
+     - 4.747 (4.470 to 5.455), 2,429 registers
+     - 2.670 to 2.815
+     - 4.854 to 4.999
+     - 24
+   * - ``clk``
+     - 4,999.68
+     - typ_1p20V_25C
+     - 3.025
+     - not measured
+     - not measured
+     - 28
+   * - ``clk``
+     - 4,999.68
+     - fast_1p32V_m40C
+     - 2.078 (1.927 to 2.404)
+     - 1.078 to 1.125
+     - 2.053 to 2.100
+     - 24
+   * - ``pclk``
+     - 4,275.84
+     - slow_1p08V_125C
+     - 1.280 (1.181 to 1.577), 721 registers
+     -
+     -
+     - 24
+   * - ``pclk``
+     - 4,275.84
+     - typ_1p20V_25C
+     - 0.813
+     -
+     -
+     - 28
+   * - ``pclk``
+     - 4,275.84
+     - fast_1p32V_m40C
+     - 0.549 (0.506 to 0.703)
+     -
+     -
+     - 24
+
+Every port budget counts from the mean clock arrival at the top's registers of the port's clock, so a
+neighbour meets the budgets only when its registers are clocked at that arrival. The chip's tree must
+therefore deliver ``clk`` to the matrix and serializer registers about 4.75 ns (slow) and 2.08 ns (fast)
+after it reaches the block's ``clk`` pin, and ``pclk`` to the chip controller's registers about 1.28 ns
+(slow) and 0.55 ns (fast) after it reaches the ``pclk`` pin.
+
+Port budgets
+============
+
+An input budget is the time after the clock edge at which the input arrives, and an output budget the time
+before the next edge at which the output must be valid. Every minimum delay is 0 ns. The drivers and loads
+are those that the constraints assume at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - budget (ns)
+     - driver or load
+   * - ``col_data_i``, ``col_fast_or_i``
+     - in
+     - ``clk``
+     - 4.1
+     - ``sg13g2_buf_4``
+   * - ``col_select_o``, ``ts_query_o``, ``ts_tag_o``
+     - out
+     - ``clk``
+     - 3.4
+     - 25 fF
+   * - ``ser_data_o``, ``ser_valid_o``
+     - out
+     - ``clk``
+     - 3.0
+     - 10 fF
+   * - ``ser_ready_i``
+     - in
+     - ``clk``
+     - 3.0
+     - ``sg13g2_buf_4``
+   * - ``window_strobe_i``
+     - in
+     - ``clk``
+     - 2.7
+     - ``sg13g2_buf_4``
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - in
+     - ``pclk``
+     - 11.0
+     - ``sg13g2_buf_4``
+   * - ``prdata``, ``pready``, ``pslverr``
+     - out
+     - ``pclk``
+     - 11.0
+     - 10 fF
+   * - ``rst_n``, ``presetn``
+     - in
+     - none
+     - asynchronous
+     - ``sg13g2_buf_4``
+   * - ``clk``, ``pclk``
+     - in
+     - clock
+     -
+     - ``sg13g2_buf_8``
+   * - ``scan_in_i[17:0]``
+     - in
+     - ``clk``
+     - 0.5
+     - ``sg13g2_buf_4``
+   * - ``scan_in_i[18]``
+     - in
+     - ``pclk``
+     - 0.5
+     - ``sg13g2_buf_4``
+   * - ``scan_en_i``, ``test_mode_i``
+     - in
+     - ``clk`` and ``pclk``
+     - 0.5
+     - ``sg13g2_buf_4``
+   * - ``scan_out_o[17:0]``
+     - out
+     - ``clk``
+     - 0.5
+     - 10 fF
+   * - ``scan_out_o[18]``
+     - out
+     - ``pclk``
+     - 0.5
+     - 10 fF
+
+The raw resets have no port delay. Inside the block their paths to the synchronizers are bounded by one
+readout period (7.5 ns), and removal is not checked. The scan budgets above hold in functional mode, where
+the tester keeps the scan ports still. In scan shift every data port of the top has 20 ns against its
+clock at the 50 ns shift period.
+
+Sign-off of the top with the partition views met every port budget (run 28). The worst output setup slack
+at the slow corner was 1.166 ns (``col_select_o[139]``). The worst hold slack lies on the column inputs of
+partition 2, 0.039 ns at the fast corner (``col_data_i[711]``) and 0.006 ns at the slow corner
+(``col_data_i[737]``), so the matrix has almost no hold margin to give away on ``col_data_i``.
+
+Resets
+======
+
+Each domain has one reset pin, asserted asynchronously and released through a two-stage
+synchronizer in the top. A release takes effect only while the domain's clock runs, and the configuration
+reload after either reset needs both clocks. The two resets are independent, and either may be asserted
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - pin
+     - while the pin is low
+     - release
+     - after the release
+   * - readout (``clk``)
+     - ``rst_n``
+     - ``col_select_o``, ``ts_query_o``, ``ts_tag_o`` and ``ser_valid_o`` are 0, and ``col_data_i``,
+       ``col_fast_or_i``, ``ser_ready_i`` and ``window_strobe_i`` are ignored
+     - at the second rising ``clk`` edge after ``rst_n`` rises, registers change from the third
+     - stamps start from 0, and the whole configuration is loaded again once
+       ``STATUS.readout_in_reset`` has fallen
+   * - APB (``pclk``)
+     - ``presetn``
+     - every access phase ends with PSLVERR and ``prdata`` 0
+     - at the second rising ``pclk`` edge after ``presetn`` rises
+     - a transfer whose setup phase is sampled at the third edge or later is served, and the register reset
+       values are loaded into the readout domain
+
+The matrix must be reset together with the readout domain, so that every pixel is cleared and no hit is
+stored while ``rst_n`` is low. A readout reset can cut the frame on ``ser_data_o`` short, and the receiver
+drops a frame whose trailer never arrived.
+
+After either reset the chip controller waits until ``STATUS.load_busy`` and ``STATUS.readout_in_reset``
+read 0, then writes the configuration. Configuration writes get PSLVERR until then, and after an APB reset
+the configuration registers hold their reset values.
+
+A gate-level simulation of the chip should hold both resets high with both clocks running for a few
+``pclk`` periods before asserting them. The synchronizers then shift in ones, and their outputs fall when
+the resets are asserted, which in a netlist is the only way that flops behind a closed clock gate see a
+reset. The bench does this for four ``pclk`` periods (run 24).
+
+Scan and test mode
+==================
+
+Every flop is a scan flop except the first stage of each synchronizer. The flow stitches 19 chains, and no
+chain crosses between the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - pins
+     - run
+   * - 4p to 4p + 3, the four chains of partition p
+     - ``clk``
+     - 995, 994, 994, 994
+     - under partition p
+     - 20
+   * - 16 and 17, the top's ``clk`` flops
+     - ``clk``
+     - 1,212 each
+     - west of the banks
+     - 21
+   * - 18, the top's ``pclk`` flops
+     - ``pclk``
+     - 716
+     - west of the banks
+     - 21
+
+In scan shift both clocks run at 50 ns, ``scan_en_i`` and ``test_mode_i`` are 1, and ``rst_n`` and
+``presetn`` are held at 1. In test mode every reset synchronizer passes its reset pin straight through.
+``scan_en_i`` reaches 3,236 scan enable pins of the top through 464 buffers (run 21, the placement that
+run 24 routed).
+
+While ``test_mode_i`` is 1, every bit of ``col_select_o`` is 0, whatever the select registers hold. Each
+partition gates its select register outputs with ``test_mode_i``, so no column is selected during scan
+shift or capture and no two columns drive the shared bus lines at once. The shift simulation of the routed
+top found no select high in 2,466 shift cycles through all 19 chains (run 24). The readout outputs carry no
+meaning in test mode. In functional mode ``scan_en_i`` and ``test_mode_i`` are held at 0.
+
+Only functional mode and scan shift are timed. No capture mode is constrained.
+
+Power
+=====
+
+Feed points
+-----------
+
+The pad ring is expected to bring one ``VDD`` and one ``VSS`` supply pad pair every 500 um, joined to the
+southernmost TopMetal2 strap of each net. These 20 points a net are the sources of the top's IR drop
+analysis, and the partitions are supplied through their TopMetal1 pins by the top's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - TopMetal2
+     - 250 + 500k, k = 0 to 19
+     - 45.57
+   * - ``VSS``
+     - TopMetal2
+     - 250 + 500k, k = 0 to 19
+     - 41.37
+
+IR drop
+-------
+
+Static IR drop is at most 3% per net across the hierarchy, 1.5% in the partition, measured from its
+TopMetal1 supply pins, and 1.5% in the top, measured from the feed points to every cell and partition pin.
+The drops of the two levels add. Both figures are taken at the power of the workload below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - run
+   * - ``eoc_partition``
+     - 1.5%
+     - 0.068% (0.81 mV)
+     - 0.078% (0.93 mV)
+     - 25
+   * - ``eoc_top``
+     - 1.5%
+     - 1.306% (15.7 mV), at partition 0
+     - 1.300% (15.6 mV), at partition 3
+     - 28
+   * - sum of the worst drops
+     - 3%
+     - 1.374%
+     - 1.378%
+     -
+
+Power on the workload
+---------------------
+
+Power is that of the final netlist with extracted parasitics at the typical corner (typ_1p20V_25C), with the
+activity of the bench's workload run (random clusters, dense and masked noisy columns, and an output stall
+followed by a serializer ready 95% of the time), 87,328 ns long with ``clk`` at 7.5 ns and ``pclk`` at
+25 ns. The matrix side sustains 1,009 pixels per cycle in that run. Glitches are not counted, and each
+partition counts at the power of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - current at 1.20 V (mA)
+     - run
+   * - ``eoc_partition``, each
+     - 12.55
+     - 10.5
+     - 25
+   * - ``eoc_top``, four partitions included
+     - 69.57
+     - 58.0
+     - 28
+   * - ``eoc_top`` without the partitions (top cells and output buffer banks)
+     - 19.37
+     - 16.1
+     - 28 and 25
+
+Partition views and flat timing
+===============================
+
+The top is timed with the partitions as abstracts written from the routed partition, one Liberty view for
+each corner and one LEF view. The top's placement uses the same views written from the placed partition
+with ideal clocks, and its clock tree, routing and sign-off use those of the routed partition. The clock
+tree stage stops when the two LEF views differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - cells
+     - SRAMs
+     - parasitics
+   * - slow
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - the partition's slow extraction
+   * - typ
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - the partition's nominal extraction
+   * - fast
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C, the kit's only fast SRAM view
+     - the partition's fast extraction
+   * - LEF
+     - every layer that the partition uses blocked, supply pins on TopMetal1 only
+     -
+     -
+
+Each Liberty view is written in a separate session with the partition's propagated clock tree, so its
+arcs hold the partition's insertion delay. The top's clock tree was balanced to the insertion delay of the
+routed partition's views, 2.326 ns at the slow corner and 1.042 ns at the fast corner (run 20).
+
+The flow also times the top flat, with the four partitions as netlists with their extractions
+(``make flat-timing``). The two analyses differ most at the north column inputs, which pass a strip buffer
+in the top and then the partition's input logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - with the partition views
+     - flat
+     - run
+   * - worst setup, func, slow
+     - -0.020 ns, one endpoint inside the top
+     - -0.107 ns, 15 column inputs of partition 1
+     - 28 and 24
+   * - worst hold, func, fast
+     - +0.039 ns, column input of partition 2
+     - -0.023 ns, 638 column inputs of partition 2
+     - 28 and 24
+   * - worst hold, scan shift, fast
+     - +0.039 ns
+     - -0.023 ns, the same column inputs
+     - 28 and 24
+
+``make abstract-distance`` times the same top netlist and extraction both ways, with the same SDC, mode and
+corner, and reports the worst slack of each path class. The distance is the views' slack less the flat slack,
+so a positive figure means that the views read more slack than the partition really has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - setup, func, slow: flat, views, distance (ns)
+     - hold, func, fast: flat, views, distance (ns)
+   * - top register to top register
+     - -0.020, -0.020, 0.000
+     - 0.066, 0.066, 0.000
+   * - top port to top register
+     - 1.719, 1.903, +0.184
+     - 0.067, 0.067, 0.000
+   * - top register to top port
+     - 3.525, 3.342, -0.183
+     - 0.067, 0.073, +0.006
+   * - north column inputs (strip buffers)
+     - -0.107, 0.240, +0.347
+     - -0.023, 0.037, +0.060
+   * - band inputs (top register to partition)
+     - 0.497, 0.704, +0.207
+     - 0.169, 0.223, +0.054
+   * - partition reset input
+     - 0.435, 0.716, +0.281
+     - 1.109, 1.079, -0.030
+   * - partition scan inputs
+     - 5.067, 5.448, +0.381
+     - 0.031, 0.066, +0.035
+   * - partition column outputs
+     - 1.289, 1.160, -0.129
+     - 0.197, 0.192, -0.005
+   * - partition band outputs
+     - 2.577, 2.632, +0.055
+     - 0.122, 0.114, -0.008
+   * - partition scan outputs
+     - 5.704, 5.568, -0.136
+     - 0.229, 0.223, -0.006
+
+These figures are for the top of run 24 against the partition of run 20. About 0.18 ns of each setup
+distance on paths from or to a top port comes from the constraints rather than from the views. The port
+delays count from the register nearest the mean clock arrival, and in the flat analysis that mean includes
+the partitions' registers, which the top of run 24 reached 0.17 ns after its own (4.917 ns against 4.743 ns
+at the slow corner). The rest comes from the views themselves, whose clock tree is folded into scalar
+arcs. Taken pin by pin over the 1,916 partition pins, the largest distance was 0.352 ns at setup
+(``col_data_i``) and 0.101 ns at hold (``col_fast_or_i``).
+
+The tolerance for integration follows from that: a path into a partition input must keep 0.40 ns of setup
+slack and 0.10 ns of hold slack against the views, or be judged in a flat run. The partition's input hold
+budget of -0.1 ns (Timing constraints) and the trunk balance in the top's ECO stage were made for that
+reason, and the flat runs of the signed-off databases are the reference for every class.
+
+Known misses
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+     - measured
+     - run
+   * - setup of the top, func, slow
+     - slack at least 0
+     - -0.020 ns at the enable of ``g_stream[1].u_receiver.u_head_gate``, one endpoint
+     - 24 and 28
+   * - capacitance of the top, slow
+     - at most 300 fF
+     - 12 pins over, worst 371.2 fF (``wire10263/X``), among them three clock nets to far leaf buffers
+     - 24 and 28
+   * - flat setup, func, slow
+     - slack at least 0
+     - -0.107 ns at 15 column inputs of partition 1, whose clock pin the routed trunk reaches 0.13 ns early
+     - 24
+   * - flat hold, func and scan shift, fast
+     - slack at least 0
+     - -0.023 ns at 638 column inputs of partition 2, through the dont_touch strip buffers
+     - 24
+   * - utilization of the top strip
+     - 54%
+     - 24.3% (routed, DR-12)
+     - 24
+   * - outline of the top
+     - at most 7,490,000 um2 (10,000 x 749 um)
+     - 8,807,400 um2 (10,000 x 880.74 um)
+     - 28
+
+The top is not signed off. Setup and capacitance are open under the pending list and every other check
+passes (runs 28 and 29), so the top reads SIGNOFF OPEN. The spread of the top's ``clk`` register arrivals,
+0.984 ns at the slow corner after routing (run 24), has not been worked on.
