@@ -167,9 +167,14 @@ proc split_heavy_nets {} {
     if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       error "capacitance report line not understood: $line"
     }
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      error "capacitance violation at $name, which is no instance pin"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "capacitance violation at $name, which names no pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [string match *dbBTerm* $iterm]} {
+      puts "split: $name left, a port"
+      continue
     }
     set net [$iterm getNet]
     set driver [[$iterm getInst] getName]
