@@ -118,3 +118,54 @@ below the die. The far-leaf insertion took its position as the start of the repe
 group buffer's position from a sink behind it at y = -30 um. The 20-row band never had a buffer outside
 the die, so the committed runs were not affected, but the insertion must legalize the tree first. That
 change was left out of this pass, so that the top of the sign-off run matches the one measured here.
+
+Top against the partition of run 30 (runs 32 to 35)
+---------------------------------------------------
+
+Run 32 carried run 24's placement (its stamp matched the committed inputs) through the tree, global and
+detailed routing against the views of run 30, with the far-leaf repeaters::
+
+   balance: 11 delay stages, registers -0.139 ns (slow) and 0.104 ns (fast) after the partitions' registers
+   placed                   setup WNS 0.027 ns, TNS 0.000 ns (slow); hold WNS 0.017 ns, TNS 0.000 ns (fast)
+   register arrival slow: 2429 sinks, min 4.360, mean 4.742, max 5.351, spread 0.991 ns
+   clock buffers: 1550 (trunk and balance 56), dummy loads: 148, hold buffers: 1316
+   routed globally          setup WNS 0.046 ns, TNS 0.000 ns (slow); hold WNS 0.030 ns, TNS 0.000 ns (fast)
+   routed: 0 router markers, 0 antenna nets after 2 repair rounds, 2016 diodes
+   extracted 8_route        setup WNS -0.767 ns, TNS -1.728 ns (slow); hold WNS -0.011 ns, TNS -0.023 ns (fast)
+
+Global routing had no overflow. The extraction's worst path is again the enable of
+``g_stream[1].u_receiver.u_head_gate`` (-0.77 ns): the receive buffer of partition 1 spreads over the rows
+above the west bank, and its enable logic drives 0.09 to 0.14 pF through weak gates behind the hold chain.
+
+The ECO of run 32 chased a moving target in the trunk balance: each stage let one branch overtake the
+latest, so in twelve passes all four branches grew 0.37 ns later and the spread stayed at 0.068 ns. It
+was stopped, and the balance now aims at the latest branch as it was before any stage (run 33). Run 33
+then stopped in the capacitance split, which looked up ``u_config_crossing.g_mask[2].mask_transfer_q[47]``
+in the database by the timer's name; the database escapes the brackets, so the pin is now found through
+the timer.
+
+Run 34 completed the ECO::
+
+   trunk before slow: partition clk 2.972 2.885 2.936 2.894, spread 0.087 ns; registers -0.394 ns after the partitions' registers
+   trunk branches slow: partition clk 2.972 3.009 2.936 2.993, spread 0.073 ns; registers -0.449 ns after the partitions' registers
+   trunk branches fast: partition clk 1.187 1.223 1.172 1.210, spread 0.051 ns; registers -0.160 ns after the partitions' registers
+   trunk balanced slow: partition clk 2.972 3.009 2.936 2.993, spread 0.073 ns; registers 0.011 ns after the partitions' registers
+   nets split: 6
+   electrical after split: 0 slew, 2 capacitance violations
+   hold chains bypassed in pass 1: 3 (then 2, 1 and 1)
+   repaired                 setup WNS -0.068 ns, TNS -0.268 ns (slow); hold WNS 0.060 ns, TNS 0.000 ns (fast)
+   extracted                setup WNS -0.241 ns, TNS -9.960 ns (slow); hold WNS -0.014 ns, TNS -0.025 ns (fast)
+
+One ``sg13g2_buf_2`` stage moved a branch by 0.12 ns at the slow corner and 0.06 ns at the fast one,
+more than the half stage that the balance aims at, so the branches ended 0.073 ns apart at the slow
+corner (0.051 ns fast) instead of 0.087 (0.029). The head gate's enable was repaired. Balancing the top's
+registers to the partitions' views, four stages at the register head, moved the registers and with them
+the port budgets 0.40 ns later at the slow corner, and the north column inputs, which pass a fixed strip
+buffer into a partition input budgeted at 4.2 ns, then missed setup at the partition pins
+(``u_partition2/col_data_i[160]`` -0.24 ns after the reroute, TNS -9.96 ns). Run 24 had passed them at
++0.06 ns only because its registers were 0.34 ns ahead of the partitions. The hold misses after the
+reroute (-0.014 ns at ``g_stream[3].u_receiver.repeat_data_q``) are the new register-head stages, timed on
+an estimate in the ECO. The two capacitance pins left are clock nets (``wire8145`` and ``max_length8147``,
+wire buffers that the tree stage's repair put on far-leaf nets), which the split leaves alone.
+
+Run 35 keeps the registers where the tree stage put them and balances the branches only.

@@ -2,8 +2,7 @@
 # The tree stage balances the trunk on placement estimates. After routing, one branch reached its
 # partition's clk pin 0.13 ns before the others (run 24, slow), which the flat timing showed as setup
 # misses at that partition's column inputs. Each branch now gets sg13g2_buf_2 stages in front of its
-# pin buffer until it is within half a stage of the latest branch, and the top's registers are then
-# balanced against the partitions as in the tree stage, with the mean of the slow and fast gaps.
+# pin buffer until it is within half a stage of the latest branch.
 
 proc trunk_arrival {name} {
   sta::worst_slack_cmd max
@@ -125,26 +124,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
 trunk_report "trunk branches" $state
 
 # registers against the partitions
-# Stages go on the earlier side only, so the gap shrinks towards zero without changing sign twice.
-set register_head [[ord::get_db_block] findInst clk_register_head]
-set trunk_head [[ord::get_db_block] findInst clk_trunk_0]
-if {$register_head eq "NULL" || $trunk_head eq "NULL"} {
-  error "no clk_register_head or clk_trunk_0 in the database"
-}
-set first_sign 0
-for {set pass 0} {$pass < 12} {incr pass} {
-  set gaps {}
-  foreach corner {slow fast} {
-    set partition_mean [trunk_mean [lmap {name corners} [dict get $state partitions] {dict get $corners $corner}]]
-    lappend gaps [expr {[dict get $state registers $corner] - $partition_mean - [dict get $trunk_insertions $corner]}]
-  }
-  set gap [trunk_mean $gaps]
-  set sign [expr {$gap > 0 ? 1 : -1}]
-  if {abs($gap) <= $step / 2 || ($first_sign != 0 && $sign != $first_sign)} break
-  set first_sign $sign
-  trunk_delay_stage [expr {$gap > 0 ? $trunk_head : $register_head}]
-  restore_parasitics
-  set state [trunk_state]
-}
+# The registers keep the offset that the tree stage gave them. Balanced to the partitions' views once
+# more here (run 34), the registers moved 0.40 ns later at the slow corner, and so did the port
+# budgets that count from them, and the north column inputs through the strip buffers then missed
+# setup at the partitions by 0.24 ns after the reroute, with hold at the receive buffers 0.07 ns off
+# its estimate. The offset is reported.
 trunk_report "trunk balanced" $state
 puts "trunk balance: $trunk_stage_count delay stages"
