@@ -124,10 +124,72 @@ for {set pass 0} {$pass < 6} {incr pass} {
 trunk_report "trunk branches" $state
 
 # registers against the partitions
-# The registers keep the offset that the tree stage gave them. Balanced to the partitions' views once
-# more here (run 34), the registers moved 0.40 ns later at the slow corner, and so did the port
-# budgets that count from them, and the north column inputs through the strip buffers then missed
-# setup at the partitions by 0.24 ns after the reroute, with hold at the receive buffers 0.07 ns off
-# its estimate. The offset is reported.
+# The north column inputs run from ports whose budget counts from the top's registers, through the
+# dont_touch strip buffers, into partition inputs, so the offset between the top's registers and the
+# partitions sets both their setup and their hold slack, and nothing else on them can be repaired.
+# Balanced to the partitions' views (run 34), the registers moved 0.40 ns later at the slow corner and
+# those inputs missed setup by 0.24 ns; left 0.45 ns early (run 35), they missed hold at the slow corner
+# by 0.04 ns. Stages go in front of the register head, or of the trunk head, one at a time while the
+# worst of setup (slow) and hold (slow and fast) at those inputs improves, and the last stage is taken
+# out again when it did not.
+proc column_input_slack {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "eoc_partition"} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match {col_data_i*} [[$iterm getMTerm] getName]] || [string match {col_fast_or_i*} [[$iterm getMTerm] getName]]} {
+        lappend pins [sta::find_pin [$iterm getName /]]
+      }
+    }
+  }
+  set slacks {}
+  foreach {delay scene} {max slow min slow min fast} {
+    set path [lindex [find_timing_paths -to $pins -path_delay $delay -scenes $scene -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no $delay path at the $scene corner ends at a partition column input"
+    }
+    lappend slacks [$path slack]
+  }
+  return $slacks
+}
+
+proc trunk_remove_stage {inst} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set register_head [[ord::get_db_block] findInst clk_register_head]
+set trunk_head [[ord::get_db_block] findInst clk_trunk_0]
+if {$register_head eq "NULL" || $trunk_head eq "NULL"} {
+  error "no clk_register_head or clk_trunk_0 in the database"
+}
+set slacks [column_input_slack]
+set worst [tcl::mathfunc::min {*}$slacks]
+puts "column inputs: setup [ns [lindex $slacks 0]] ns (slow), hold [ns [lindex $slacks 1]] ns (slow), [ns [lindex $slacks 2]] ns (fast)"
+set head [expr {[lindex $slacks 0] <= min([lindex $slacks 1], [lindex $slacks 2]) ? $trunk_head : $register_head}]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set stage [trunk_delay_stage $head]
+  restore_parasitics
+  set slacks [column_input_slack]
+  set next [tcl::mathfunc::min {*}$slacks]
+  puts "column inputs with a stage before [$head getName]: setup [ns [lindex $slacks 0]] ns (slow), hold [ns [lindex $slacks 1]] ns (slow), [ns [lindex $slacks 2]] ns (fast)"
+  if {$next <= $worst} {
+    trunk_remove_stage $stage
+    incr trunk_stage_count -1
+    restore_parasitics
+    break
+  }
+  set worst $next
+  set head $stage
+}
+set state [trunk_state]
 trunk_report "trunk balanced" $state
 puts "trunk balance: $trunk_stage_count delay stages"
