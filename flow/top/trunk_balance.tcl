@@ -153,17 +153,25 @@ proc column_input_slack {} {
   return $slacks
 }
 
+# the stage's loads and nets are dont_touch, which holds only against the repair commands
 proc trunk_remove_stage {inst} {
-  set block [ord::get_db_block]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
   set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach object [list $inst $input $output] {
+    $object setDoNotTouch 0
+  }
   foreach iterm $loads {
+    set load [$iterm getInst]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $input
+    $load setDoNotTouch 1
   }
+  [$inst findITerm A] disconnect
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+  $input setDoNotTouch 1
 }
 
 set register_head [[ord::get_db_block] findInst clk_register_head]
