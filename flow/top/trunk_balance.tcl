@@ -70,6 +70,11 @@ proc trunk_delay_stage {buffer} {
   [$inst findITerm A] connect $net
   set output [odb::dbNet_create $block clknet_rebalance_$::trunk_stage_count]
   [$inst findITerm X] connect $output
+
+  # global_connect skips dont_touch cells, so the stage is joined to its supplies here
+  foreach supply {VDD VSS} {
+    [$inst findITerm $supply] connect [$block findNet $supply]
+  }
   $input connect $output
   foreach object [list $net $output] {
     $object setDoNotTouch 1
