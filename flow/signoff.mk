@@ -31,7 +31,8 @@ signoff-build: signoff-top-build
 signoff-partition: signoff-partition-build
 	$(call signoff_step,$@,signoff run signoff/eoc_partition.toml --out $(SIGNOFF_DIR)/eoc_partition)
 
-signoff-top: signoff-top-build
+# the top's levels check reads the partition's finished run
+signoff-top: signoff-top-build signoff-partition
 	$(call signoff_step,$@,signoff run signoff/eoc_top.toml --out $(SIGNOFF_DIR)/eoc_top)
 
 scan-shift-partition: signoff-partition-build
