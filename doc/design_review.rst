@@ -77,8 +77,8 @@ through a directed test on the design as built before anything was changed.
      - high
      - A strip of three standard-cell rows along the top's north edge holds one buffer for each of the
        1,488 north ports (Top floorplan).
-     - ``signoff run signoff/eoc_top.toml`` on the routed top (runs 24 and 28): the port buffer rule
-       and hold pass
+     - ``signoff run signoff/eoc_top.toml`` on the routed top (runs 24 and 28, and run 40 from ``make
+       signoff``): the port buffer rule passes
    * - DR-9
      - The partition ``clk`` pin at the centre of the south edge fell on the centre SRAM bank, so the clock
        ran 300 um along the edge before turning north.
@@ -114,7 +114,9 @@ through a directed test on the design as built before anything was changed.
      - None possible within the floorplan rules. The target stays, and the measured figure is listed in
        ``signoff/pending`` while it is missed (Top floorplan).
      - ``scripts/check_floorplan.tcl`` item ``utilization`` on the placed top (``make top-floorplan-check``,
-       outside CI) and on the routed top (run 24, 24.3%), listed in ``signoff/pending``
+       outside CI) and on the routed top (run 24, 24.3%; run 40), listed in ``signoff/pending`` with the
+       outline goal. Open. The bound of this floorplan, with no row above the banks, is 35.6% (Top strip
+       utilization)
    * - DR-13
      - The column queue sustains one column per cycle only when its entries match the select-to-credit
        loop, and one more register in the loop gives 819 pixels per cycle.

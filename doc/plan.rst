@@ -428,7 +428,8 @@ model, and ends with a drain and a counter snapshot.
      - stimulus
    * - ``+test=workload``
      - random clusters, dense and masked noisy columns, and an output stall followed by a serializer
-       ready 95% of the time
+       ready 95% of the time; after its figures, directed sections that fill a barrel, pop two columns
+       back to back, send long blocks and close windows at their boundary (runs/mutants.rst)
    * - ``+test=latency``
      - single hits at the edges and the middle of the column range, for the latency figure
    * - ``+test=backpressure``
@@ -693,10 +694,11 @@ timing-driven global placement, ``fanout*``, ``wire*`` and ``max_length*`` from 
 tree builder, for example). It fails when an instance falls in no class, or when the classes do not add
 up to every instance of the block.
 
-The partition's figures are from ``build/eoc_partition/9_final.odb`` of run 20 (signed off again as run
-25), and the top's from the routed database of run 24 (signed off as run 28). Areas are the masters'
-outlines. Sign-off's own counts of the same databases agree: 25,701 and 18,292 placed cells, 17,188 and
-7,541 logic cells.
+The table is from the databases of the sign-off run (run 38, ``make signoff`` from an empty build
+folder), which are byte for byte those of runs 30 (partition) and 37 (top). Areas are the masters'
+outlines. The counts in the sections below are from runs 20 and 24, before this pass lightened the
+partition's tree (1,600 to 1,355 clock buffers) and gave the partition's inputs from the top a hold budget
+(732 to 1,546 hold buffers); the other classes moved by less than 2%.
 
 .. list-table::
    :header-rows: 1
@@ -719,29 +721,29 @@ outlines. Sign-off's own counts of the same databases agree: 25,701 and 18,292 p
      - 2,961
    * - synthesized combinational
      - 13,093
-     - 127,645
+     - 127,650
      - 4,295
-     - 40,628
+     - 40,617
    * - scan enable tree
      - 585
      - 5,808
      - 464
      - 4,625
    * - clock tree buffers
-     - 1,600
-     - 72,576
-     - 1,522
-     - 66,440
+     - 1,355
+     - 61,463
+     - 1,555
+     - 67,146
    * - clock tree dummy loads
-     - 199
-     - 1,638
+     - 205
+     - 1,671
      - 148
      - 951
    * - hold buffers
-     - 732
-     - 5,313
-     - 1,908
-     - 13,989
+     - 1,546
+     - 11,220
+     - 1,664
+     - 12,216
    * - port buffers
      - 466
      - 3,455
@@ -753,10 +755,10 @@ outlines. Sign-off's own counts of the same databases agree: 25,701 and 18,292 p
      - 1,488
      - 14,936
    * - repair buffers
-     - 4,058
-     - 31,883
-     - 2,318
-     - 27,907
+     - 4,051
+     - 31,788
+     - 2,262
+     - 27,610
    * - repair gate clones
      - 0
      - 0
@@ -768,25 +770,25 @@ outlines. Sign-off's own counts of the same databases agree: 25,701 and 18,292 p
      - 732
      - 5,313
    * - antenna diodes
-     - 35
-     - 191
-     - 2,014
-     - 10,963
+     - 33
+     - 180
+     - 2,018
+     - 10,984
    * - standard cells without fill
-     - 25,701
-     - 510,786
-     - 18,292
-     - 390,005
+     - 26,267
+     - 505,514
+     - 18,029
+     - 388,652
    * - tap cells
      - 0
      - 0
      - 0
      - 0
    * - fillers
-     - 64,754
-     - 735,273
-     - 125,098
-     - 1,702,553
+     - 65,347
+     - 740,546
+     - 125,120
+     - 1,703,907
    * - decaps
      - 0
      - 0
@@ -803,16 +805,16 @@ outlines. Sign-off's own counts of the same databases agree: 25,701 and 18,292 p
      - 4
      - 6,299,597
    * - all instances
-     - 90,458
+     - 91,617
      - 1,531,773
-     - 143,396
+     - 143,155
      - 8,584,688
 
 The kit has no tap cell, and the decaps are approved but never placed, because they break M1.b on this
 kit. No repair in these runs cloned a gate.
 
-These counts replace the plan's estimates. The partition is 17,188 synthesized and 25,701 placed
-standard cells, and the top has 7,541 synthesized and 18,292 placed own standard cells. No cell is added
+These counts replace the plan's estimates. The partition is 17,188 synthesized and 26,267 placed
+standard cells, and the top has 7,541 synthesized and 18,029 placed own standard cells. No cell is added
 or removed to meet an estimate.
 
 Partition cells
@@ -901,11 +903,30 @@ builder's own balancing cells, mostly ``sg13g2_inv_1``.
      - 148
      - 1,410 ``sg13g2_buf_16``, 101 ``sg13g2_buf_8``, 11 ``sg13g2_buf_2``
      - 66,440
+   * - partition, run 30
+     - 150
+     - 1,355
+     - 69
+     - 205
+     - all ``sg13g2_buf_16``
+     - 61,463
+   * - top, run 37
+     - 100
+     - 1,555
+     - see the text
+     - 148
+     - mostly ``sg13g2_buf_16``, with the trunk's and far-leaf repeaters' ``sg13g2_buf_8``
+     - 67,146
 
 The partition's tree serves 3,977 flops and 118 clock gates. In run 20 the tree builder chose
 ``sg13g2_buf_16`` (45.36 um2) for every one of its 1,528 buffers and 72 delay buffers, so that the tree
 takes 14.2% of the partition's standard-cell area. Each row names its buffer distance, because the
-distance sets how many buffers the tree's wires carry.
+distance sets how many buffers the tree's wires carry. At 150 um (run 30) the partition's tree lost 245
+buffers, almost all of them repeaters on the H-trees' straight runs, and every clock net kept a fanout of 8
+at most. At 200 um eight gated roots drove 16 branches, over the fanout limit, so 150 um is the lightest
+tree that the limit allows with this builder (runs/third_pass.rst). The fanout limit alone needs about 500
+leaf buffers and 120 gated roots for 3,977 flops behind 118 gates; the rest are the binary branch points
+of the tool's H-trees, which no setting of it removes.
 
 Floorplan
 =========

@@ -39,6 +39,17 @@ no.   level           run                                          stage       W
 27    eoc_top         as 26, 0.1 above Metal3                      GR          +0.055      0          +0.030    7            n/a       [7]
 28    eoc_top         run 24's database, final sign-off            extracted   -0.020      -0.020     +0.037    0            390,010   [7]
 29    eoc_top         levels, electrical, slack only               extracted   -0.020      -0.020     +0.037    0            390,010   [7]
+30    eoc_partition   tree repeaters 150 um, input hold budget     extracted   +0.139      0          +0.037    0            505,514   [8]
+31    eoc_top         register tree experiments (run 24's place)   CTS         +0.027      0          +0.017    n/a          n/a       [8]
+32    eoc_top         leaf repeaters, against run 30, ECO stopped  extracted   -0.767      -1.728     -0.011    0            n/a       [8]
+33    eoc_top         ECO, fixed balance target, stopped           extracted   -0.767      -1.728     -0.011    0            n/a       [8]
+34    eoc_top         ECO complete, registers balanced             extracted   -0.241      -9.960     -0.014    0            n/a       [8]
+35    eoc_top         ECO, trunk branches only                     extracted   +0.048      0          +0.010    0            n/a       [8]
+36    eoc_top         ECO, column-input offset search, stopped     ECO         n/a         n/a        n/a       0            n/a       [8]
+37    eoc_top         ECO with the offset search                   extracted   -0.077      -0.077     +0.040    0            388,652   [8]
+38    both            make signoff from an empty build folder      sign-off    see [8]     n/a        n/a       0            n/a       [8]
+39    eoc_top         ECO with supplied balance stages (stopped)   ECO         n/a         n/a        n/a       0            n/a       [8]
+40    both            make signoff again, top from its ECO         sign-off    see [8]     n/a        n/a       0            n/a       [8]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -51,7 +62,10 @@ Records:
 6. ``first_pass.rst``: both levels to GDS, the ECO and the first full sign-off of the partition.
 7. ``second_pass.rst``: fixes from run 18, the partition signed off, the top rebuilt against the routed
    partition.
+8. ``third_pass.rst``: the partition's tree and input hold budget, the top's register tree experiments,
+   the ECO's trunk balance, hold-chain bypass and capacitance split, and the sign-off runs from an empty
+   build folder. ``mutants.rst``: the bench's sections for the surviving mutants.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
-``flow/report_place.tcl``, and ``eoc_partition_final.png`` (run 20, built at ``1c17c28``) and
-``eoc_top_final.png`` (run 24, top scripts of ``6ec19f4``), written by ``flow/picture.tcl``.
+``flow/report_place.tcl``, and ``eoc_partition_final.png`` and ``eoc_top_final.png`` (run 40, built at
+``7c58280``), written by ``flow/picture.tcl``.
