@@ -50,6 +50,7 @@ no.   level           run                                          stage       W
 38    both            make signoff from an empty build folder      sign-off    see [8]     n/a        n/a       0            n/a       [8]
 39    eoc_top         ECO with supplied balance stages (stopped)   ECO         n/a         n/a        n/a       0            n/a       [8]
 40    both            make signoff again, top from its ECO         sign-off    see [8]     n/a        n/a       0            n/a       [8]
+41    eoc_top         sign-off of run 40's top, setup row removed  sign-off    +0.020      0          +0.040    0            388,652   [8]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -68,4 +69,4 @@ Records:
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
 ``flow/report_place.tcl``, and ``eoc_partition_final.png`` and ``eoc_top_final.png`` (run 40, built at
-``7c58280``), written by ``flow/picture.tcl``.
+``a9ff81f``), written by ``flow/picture.tcl``.
