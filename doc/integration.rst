@@ -8,9 +8,11 @@ edge and the rest of the chip with 160 pins on its south edge, and it takes its 
 TopMetal2. Inside it the four ``eoc_partition`` instances are hardened blocks, each under one sub-matrix
 of 50 columns.
 
-Figures below name the run that measured them, numbered as in the run table (Runs). The partition's
-signed-off figures are those of runs 20 and 25 (one database), and the top's those of runs 24 and 28 (one
-database). Each table is to be brought up to date with the run that replaces them.
+Figures below name the run that measured them, numbered as in the run table (Runs). The databases of the
+hand-off are those of ``make signoff`` (runs 38 and 40, sign-off of the top in run 41). The partition
+signed off in runs 38 and 40, and the top is not signed off (Known misses). The top's floorplan, pins and
+placement are those of run 24, which every later top run kept unchanged, so figures of its geometry name
+run 24.
 
 Placement in the chip
 =====================
@@ -237,10 +239,10 @@ are asynchronous. Both enter on the south edge, each driven in the constraints b
 ``clk`` feeds a balanced trunk to the four partition clock pins and the tree of the top's registers, and
 ``pclk`` feeds the APB slave alone.
 
-The table gives the clock arrival after the clock pin, from the flow's clock report on the extracted
-routed top (run 24) and from sign-off (run 28) for the typical corner. A partition's register arrival is
-the arrival at its clock pin plus the partition's insertion delay, 2.184 ns (slow) and 0.975 ns (fast) from
-the loads of its clock pin to the mean of its registers in the partition's clock report (run 20).
+The table gives the clock arrival after the clock pin, from the flow's clock report (``make clock-report``)
+on the extracted routed databases of run 40. A partition's register arrival is the arrival at its clock
+pin plus the partition's insertion delay, 2.117 ns (slow) and 0.943 ns (fast) from its clock pin to the
+mean of its registers. The typical corner is not in the clock report.
 
 .. list-table::
    :header-rows: 1
@@ -255,49 +257,35 @@ the loads of its clock pin to the mean of its registers in the partition's clock
    * - ``clk``
      - 4,999.68
      - slow_1p08V_125C
-     - 4.747 (4.470 to 5.455), 2,429 registers
-     - 2.670 to 2.815
-     - 4.854 to 4.999
-     - 24
-   * - ``clk``
-     - 4,999.68
-     - typ_1p20V_25C
-     - 3.025
-     - not measured
-     - not measured
-     - 28
+     - 5.072 (4.753 to 5.860), 2,429 registers
+     - 2.923 to 3.104
+     - 5.040 to 5.221
+     - 40
    * - ``clk``
      - 4,999.68
      - fast_1p32V_m40C
-     - 2.078 (1.927 to 2.404)
-     - 1.078 to 1.125
-     - 2.053 to 2.100
-     - 24
+     - 2.188 (2.032 to 2.510)
+     - 1.168 to 1.244
+     - 2.111 to 2.187
+     - 40
    * - ``pclk``
      - 4,275.84
      - slow_1p08V_125C
-     - 1.280 (1.181 to 1.577), 721 registers
+     - 1.274 (1.174 to 1.693), 721 registers
      -
      -
-     - 24
-   * - ``pclk``
-     - 4,275.84
-     - typ_1p20V_25C
-     - 0.813
-     -
-     -
-     - 28
+     - 40
    * - ``pclk``
      - 4,275.84
      - fast_1p32V_m40C
-     - 0.549 (0.506 to 0.703)
+     - 0.546 (0.503 to 0.721)
      -
      -
-     - 24
+     - 40
 
 Every port budget counts from the mean clock arrival at the top's registers of the port's clock, so a
 neighbour meets the budgets only when its registers are clocked at that arrival. The chip's tree must
-therefore deliver ``clk`` to the matrix and serializer registers about 4.75 ns (slow) and 2.08 ns (fast)
+therefore deliver ``clk`` to the matrix and serializer registers about 5.07 ns (slow) and 2.19 ns (fast)
 after it reaches the block's ``clk`` pin, and ``pclk`` to the chip controller's registers about 1.28 ns
 (slow) and 0.55 ns (fast) after it reaches the ``pclk`` pin.
 
@@ -392,10 +380,11 @@ readout period (7.5 ns), and removal is not checked. The scan budgets above hold
 the tester keeps the scan ports still. In scan shift every data port of the top has 20 ns against its
 clock at the 50 ns shift period.
 
-Sign-off of the top with the partition views met every port budget (run 28). The worst output setup slack
-at the slow corner was 1.166 ns (``col_select_o[139]``). The worst hold slack lies on the column inputs of
-partition 2, 0.039 ns at the fast corner (``col_data_i[711]``) and 0.006 ns at the slow corner
-(``col_data_i[737]``), so the matrix has almost no hold margin to give away on ``col_data_i``.
+Sign-off of the top with the partition views met every port budget (run 41). Its worst setup slack is
++0.020 ns at the slow corner, and its worst hold slack +0.040 ns at the fast corner and +0.061 ns at the slow
+one. The ECO stage set the offset between the top's registers and the partitions by the north column
+inputs, which left them +0.129 ns of setup and +0.139 ns of hold on its estimates, so the matrix has little
+margin to give away on ``col_data_i`` in either direction (Partition views and flat timing).
 
 Resets
 ======
@@ -526,18 +515,18 @@ The drops of the two levels add. Both figures are taken at the power of the work
      - run
    * - ``eoc_partition``
      - 1.5%
-     - 0.068% (0.81 mV)
-     - 0.078% (0.93 mV)
-     - 25
+     - 0.084% (1.01 mV)
+     - 0.077% (0.93 mV)
+     - 40
    * - ``eoc_top``
      - 1.5%
-     - 1.306% (15.7 mV), at partition 0
-     - 1.300% (15.6 mV), at partition 3
-     - 28
+     - 1.28% (15.4 mV)
+     - 1.28% (15.3 mV)
+     - 41
    * - sum of the worst drops
      - 3%
-     - 1.374%
-     - 1.378%
+     - 1.37%
+     - 1.36%
      -
 
 Power on the workload
@@ -557,17 +546,17 @@ partition counts at the power of its own run.
      - current at 1.20 V (mA)
      - run
    * - ``eoc_partition``, each
-     - 12.55
-     - 10.5
-     - 25
+     - 12.31
+     - 10.3
+     - 40
    * - ``eoc_top``, four partitions included
-     - 69.57
-     - 58.0
-     - 28
+     - 68.90
+     - 57.4
+     - 41
    * - ``eoc_top`` without the partitions (top cells and output buffer banks)
-     - 19.37
-     - 16.1
-     - 28 and 25
+     - 19.66
+     - 16.4
+     - 41 and 40
 
 Partition views and flat timing
 ===============================
@@ -603,7 +592,8 @@ tree stage stops when the two LEF views differ.
 
 Each Liberty view is written in a separate session with the partition's propagated clock tree, so its
 arcs hold the partition's insertion delay. The top's clock tree was balanced to the insertion delay of the
-routed partition's views, 2.326 ns at the slow corner and 1.042 ns at the fast corner (run 20).
+routed partition's views, 2.179 ns at the slow corner and 1.004 ns at the fast corner (run 30), and the ECO
+set the registers' offset from the partitions by the slack at the north column inputs (runs/third_pass.rst).
 
 The flow also times the top flat, with the four partitions as netlists with their extractions
 (``make flat-timing``). The two analyses differ most at the north column inputs, which pass a strip buffer
@@ -617,17 +607,17 @@ in the top and then the partition's input logic.
      - flat
      - run
    * - worst setup, func, slow
-     - -0.020 ns, one endpoint inside the top
-     - -0.107 ns, 15 column inputs of partition 1
-     - 28 and 24
+     - +0.020 ns
+     - -0.184 ns, 82 column inputs (partition 2 worst)
+     - 41 and 40
    * - worst hold, func, fast
-     - +0.039 ns, column input of partition 2
-     - -0.023 ns, 638 column inputs of partition 2
-     - 28 and 24
+     - +0.040 ns, the worst of every mode and corner
+     - +0.024 ns
+     - 41 and 40
    * - worst hold, scan shift, fast
-     - +0.039 ns
-     - -0.023 ns, the same column inputs
-     - 28 and 24
+     - +0.040 ns or more
+     - +0.024 ns
+     - 41 and 40
 
 ``make abstract-distance`` times the same top netlist and extraction both ways, with the same SDC, mode and
 corner, and reports the worst slack of each path class. The distance is the views' slack less the flat slack,
@@ -640,48 +630,91 @@ so a positive figure means that the views read more slack than the partition rea
      - setup, func, slow: flat, views, distance (ns)
      - hold, func, fast: flat, views, distance (ns)
    * - top register to top register
-     - -0.020, -0.020, 0.000
-     - 0.066, 0.066, 0.000
+     - 0.045, 0.045, 0.000
+     - 0.057, 0.057, 0.000
    * - top port to top register
-     - 1.719, 1.903, +0.184
-     - 0.067, 0.067, 0.000
+     - 1.868, 1.911, +0.043
+     - 0.024, 0.058, +0.034
    * - top register to top port
-     - 3.525, 3.342, -0.183
-     - 0.067, 0.073, +0.006
+     - 3.467, 3.424, -0.043
+     - 0.100, 0.071, -0.029
    * - north column inputs (strip buffers)
-     - -0.107, 0.240, +0.347
-     - -0.023, 0.037, +0.060
+     - -0.184, 0.025, +0.209
+     - 0.047, 0.141, +0.094
    * - band inputs (top register to partition)
-     - 0.497, 0.704, +0.207
-     - 0.169, 0.223, +0.054
+     - 0.202, 0.425, +0.223
+     - 0.232, 0.284, +0.052
    * - partition reset input
-     - 0.435, 0.716, +0.281
-     - 1.109, 1.079, -0.030
+     - 0.278, 0.646, +0.368
+     - 1.069, 1.032, -0.037
    * - partition scan inputs
-     - 5.067, 5.448, +0.381
-     - 0.031, 0.066, +0.035
+     - 5.169, 5.381, +0.212
+     - 0.049, 0.120, +0.071
    * - partition column outputs
-     - 1.289, 1.160, -0.129
-     - 0.197, 0.192, -0.005
+     - 1.154, 1.166, +0.012
+     - 0.191, 0.147, -0.044
    * - partition band outputs
-     - 2.577, 2.632, +0.055
-     - 0.122, 0.114, -0.008
+     - 2.590, 2.646, +0.056
+     - 0.051, 0.040, -0.011
    * - partition scan outputs
-     - 5.704, 5.568, -0.136
-     - 0.229, 0.223, -0.006
+     - 5.701, 5.708, +0.007
+     - 0.151, 0.105, -0.046
 
-These figures are for the top of run 24 against the partition of run 20. About 0.18 ns of each setup
-distance on paths from or to a top port comes from the constraints rather than from the views. The port
-delays count from the register nearest the mean clock arrival, and in the flat analysis that mean includes
-the partitions' registers, which the top of run 24 reached 0.17 ns after its own (4.917 ns against 4.743 ns
-at the slow corner). The rest comes from the views themselves, whose clock tree is folded into scalar
-arcs. Taken pin by pin over the 1,916 partition pins, the largest distance was 0.352 ns at setup
-(``col_data_i``) and 0.101 ns at hold (``col_fast_or_i``).
+These figures are for the databases of run 40 (``make abstract-distance``). The port delays count from the
+register nearest the mean clock arrival, which the flat analysis takes over every register and the views
+over the top's alone: 5.109 against 5.068 ns at the slow corner and 2.150 against 2.186 ns at the fast
+corner, so about 0.04 ns of each distance on a path from or to a top port comes from the constraints. In
+run 24, whose registers were 0.34 ns ahead of the partitions, that share was 0.18 ns. The rest comes from
+the views, whose setup and hold arcs are scalar and do not follow the slew that the strip buffers and the
+band's wires give the partition's inputs. Taken pin by pin over the 1,224 column input pins, the largest
+distance was 0.210 ns at setup and 0.139 ns at hold.
 
 The tolerance for integration follows from that: a path into a partition input must keep 0.40 ns of setup
-slack and 0.10 ns of hold slack against the views, or be judged in a flat run. The partition's input hold
-budget of -0.1 ns (Timing constraints) and the trunk balance in the top's ECO stage were made for that
-reason, and the flat runs of the signed-off databases are the reference for every class.
+slack and 0.15 ns of hold slack against the views (the reset input 0.60 ns of setup), or be judged in a flat
+run. The partition's input hold budget of -0.1 ns (Timing constraints) covers the hold side, and the flat
+runs pass hold in both modes. At setup the north column inputs miss by 0.184 ns flat while the views read
++0.025 ns, which is listed below.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from their final databases into ``build/handoff/LEVEL/``,
+after ``make signoff`` in the same checkout, and lists them in ``build/handoff/index.csv`` with their
+source database, the sha256 of both, the commit and whether each is an estimate. The views of this
+release candidate were written from the databases of run 40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - written by
+   * - layout
+     - ``LEVEL.gds``
+     - the flow's final GDS, copied
+   * - abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef`` with every occupied layer blocked; supply pins on TopMetal1 (partition) or
+       TopMetal2 (top), and at the top also the Metal1 rail ends at the west and east die edges
+   * - timing
+     - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``write_timing_model``, one session a corner, from an SDC without the clock port's driving cell
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - ``write_verilog``, without and with supply pins
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the flow's final extraction, copied
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``
+     - the committed SDC read on the final database and written back with ``write_sdc``, then read back in a
+       fresh session with the same clocks, port delays and worst slacks
+
+Every timing view is an estimate in two respects, which the index states: the SRAMs are timed by the
+kit's Liberty models (slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m55C, whose temperature differs from
+the cells' fast_1p32V_m40C), and the top's views rest on the partition's views of the same corner, whose
+distance from flat timing is given above. The top's Metal1 rails end at its west and east die edges,
+since its core spans the die's width, so no other Metal1 may abut those edges.
 
 Known misses
 ============
@@ -693,31 +726,26 @@ Known misses
      - requirement
      - measured
      - run
-   * - setup of the top, func, slow
-     - slack at least 0
-     - -0.020 ns at the enable of ``g_stream[1].u_receiver.u_head_gate``, one endpoint
-     - 24 and 28
    * - capacitance of the top, slow
      - at most 300 fF
-     - 12 pins over, worst 371.2 fF (``wire10263/X``), among them three clock nets to far leaf buffers
-     - 24 and 28
+     - 2 pins over, 375.6 fF (``wire8145/X``) and 356.8 fF (``max_length8147/X``), both on far-leaf clock nets
+     - 40 and 41
    * - flat setup, func, slow
      - slack at least 0
-     - -0.107 ns at 15 column inputs of partition 1, whose clock pin the routed trunk reaches 0.13 ns early
-     - 24
-   * - flat hold, func and scan shift, fast
-     - slack at least 0
-     - -0.023 ns at 638 column inputs of partition 2, through the dont_touch strip buffers
-     - 24
+     - -0.184 ns at 82 north column inputs (partition 2 worst), which sign-off against the views passes
+     - 40
    * - utilization of the top strip
      - 54%
-     - 24.3% (routed, DR-12)
-     - 24
+     - 24.3% (routed); 35.6% is the bound of this floorplan (DR-12)
+     - 40
    * - outline of the top
      - at most 7,490,000 um2 (10,000 x 749 um)
      - 8,807,400 um2 (10,000 x 880.74 um)
-     - 28
+     - 41
 
-The top is not signed off. Setup and capacitance are open under the pending list and every other check
-passes (runs 28 and 29), so the top reads SIGNOFF OPEN. The spread of the top's ``clk`` register arrivals,
-0.984 ns at the slow corner after routing (run 24), has not been worked on.
+The top is not signed off. Its sign-off (run 41) ended in SIGNOFF OPEN: the capacitance limit and the outline goal are open under the pending list, and every other check passes, DRC and LVS included. The spread of the top's ``clk`` register arrivals is 1.108
+ns at the slow corner (run 40): the tool's tree leaves its gated subtrees unbalanced, and a regional tree
+with a spine to eight taps spread them further (runs/third_pass.rst), so the tree is still the tool's with
+far-leaf buffers and repeaters. The partitions' ``clk`` pins are 0.181 ns apart at the slow corner after
+the ECO's branch balance, whose stage on partition 1 came out 0.095 ns slower after routing than its
+estimate.

@@ -169,3 +169,151 @@ an estimate in the ECO. The two capacitance pins left are clock nets (``wire8145
 wire buffers that the tree stage's repair put on far-leaf nets), which the split leaves alone.
 
 Run 35 keeps the registers where the tree stage put them and balances the branches only.
+
+Run 35 passed the column inputs at +0.416 ns of setup, but a sign-off probe of its database (``--only``
+slack, electrical, clocks and the constraint checks) found hold at the same inputs 0.042 ns short at the
+slow corner (``col_data_i[357]`` into ``u_partition1/col_data_i[101]``, 13 endpoints), since the
+registers stood 0.45 ns ahead of the partitions there. The column inputs therefore bound the offset
+from both sides: setup wants the registers early, hold wants them late, and the strip buffers between
+are dont_touch. Run 36 chose the offset by measurement: stages go in front of the register head (or of
+the trunk head) one at a time while the worst of setup (slow) and hold (slow and fast) at those inputs
+improves, and a stage that made it worse is taken out. It stopped on taking the stage out
+(``ODB-0370``, a dont_touch load), which run 37 fixed::
+
+   column inputs: setup 0.416 ns (slow), hold 0.043 ns (slow), 0.026 ns (fast)
+   column inputs with a stage before clk_register_head: setup 0.326 ns (slow), hold 0.124 ns (slow), 0.063 ns (fast)
+   column inputs with a stage before clk_rebalance_3: setup 0.228 ns (slow), hold 0.213 ns (slow), 0.101 ns (fast)
+   column inputs with a stage before clk_rebalance_4: setup 0.129 ns (slow), hold 0.302 ns (slow), 0.139 ns (fast)
+   column inputs with a stage before clk_rebalance_5: setup 0.031 ns (slow), hold 0.391 ns (slow), 0.178 ns (fast)
+   trunk balanced slow: partition clk 2.972 3.009 2.936 2.993, spread 0.073 ns; registers -0.177 ns after the partitions' registers
+   repaired                 setup WNS 0.113 ns, TNS 0.000 ns (slow); hold WNS 0.060 ns, TNS 0.000 ns (fast)
+   extracted                setup WNS -0.077 ns, TNS -0.077 ns (slow); hold WNS 0.040 ns, TNS 0.000 ns (fast)
+
+After the reroute the column inputs kept +0.02 ns of setup and the worst endpoint became
+``u_partition3/scan_en_i`` (-0.077 ns), the scan enable tree from its port, whose budget also counts from
+the registers. The ECO had timed it at more than +0.113 ns: the new stages' nets and the rerouted nets
+are timed on estimates there, and the final extraction moved port paths by about 0.1 ns and the branch to
+partition 1 by 0.095 ns (its stage was legalized away from the pin buffer), so that the partitions'
+``clk`` pins spread 0.181 ns at the slow corner on the final extraction, more than before the balance.
+A second ECO round on run 37's extraction stopped in the balance, whose lookups do not expect stages of an
+earlier round; the ECO takes one round.
+
+Sign-off from an empty build folder (runs 38 and 40)
+----------------------------------------------------
+
+Run 38 was ``make signoff`` in a fresh clone with an empty build folder (a link to a folder of its own),
+8 threads and two steps at a time, started at ``ebafdef`` at 18:56. The clone was moved forward three
+times while it ran, to ``5323d30`` at 19:36 during the top's placement, to ``7276882`` at 19:47 and to
+``a101363`` at 19:54, both during the top's detailed route. These commits changed only
+``flow/top/trunk_balance.tcl`` and files that ``make signoff`` does not read, and the top's ECO stage, which
+alone reads that file, had not started. Its partition
+and top databases came out byte for byte those of runs 30 and 37 (sha256 of ``9_final.odb``).
+
+The partition ended in SIGNOFF PASS::
+
+   PASS  drc          3 of 3 items passed, 1720 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS eoc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's sign-off failed ``grid`` in its first minute, and it was stopped during its DRC::
+
+   FAIL  grid         6 of 7 items passed, 36 s
+           fail pins: 10 supply pins are on no net of their kind (global_connect ties cells that were added late): clk_rebalance_5/VDD, clk_rebalance_5/VSS, clk_rebalance_4/VDD, clk_rebalance_4/VSS, clk_rebalance_3/VDD and 5 more
+
+``global_connect`` skips dont_touch cells, and the balance stages are made dont_touch when they are
+made. They are now joined to VDD and VSS at once. The partition's own steps of run 38 passed (scan shift,
+floorplan 51.0%, cell audit, four-state).
+
+Run 40 ran ``make signoff`` again in the same clone at ``a9ff81f``: the fix on top of ``a101363``, the
+bench of ``ade15f2`` set aside so that the bench and power figures stay those that ``runs/signoff.csv``
+records, and the top's sign-off step made to wait for the partition's, whose report its ``levels`` check
+reads (with two steps at a time the top had been built before the partition's sign-off ended). The
+partition's stages were up to date, the top was rebuilt from its ECO stage, and every step ran again. The
+partition passed again, with the same figures.
+
+The top's sign-off in run 40 failed ``slack`` only on the pending row for setup, written for run 24's
+-0.020 ns, under which nothing failed any more (the flow's own extraction had read -0.077 ns at
+``u_partition3/scan_en_i``; sign-off's reads it as met). It was stopped, the row was removed (``ceed2a6``),
+and run 41 ran ``signoff run signoff/eoc_top.toml`` in the same clone on the databases of run 40::
+
+   PASS  grid         7 of 7 items passed, 62 s
+   OPEN  electrical   13 of 19 items passed, 89 s
+   PASS  slack        36 of 36 items passed, 90 s
+   PASS  clocks       16 of 16 items passed, 302 s
+   PASS  power        4 of 4 items passed, 339 s
+   PASS  ir           2 of 2 items passed, 453 s
+   PASS  lvs          11 of 11 items passed, 525 s
+   PASS  drc          3 of 3 items passed, 5171 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN eoc_top (not signed off): 29 passed; open: electrical, goals; not applicable: frozen, rebuilt, faults
+
+Own scripts of run 40 (``make signoff``'s steps)::
+
+   scan shift partition    SCAN SHIFT PASS (2,032 cycles)
+   scan shift top          SCAN SHIFT PASS (2,466 cycles)
+   four-state              PASS
+   floorplan partition     FLOORPLAN CHECK PASS, utilization 51.0%
+   floorplan top           FLOORPLAN CHECK PASS (1 open), utilization 24.3%
+   audit partition, top    AUDIT PASS, AUDIT PASS
+   flat timing             func fast +0.024 ns, scan_shift fast +0.024 ns, scan_shift slow +4.448 ns pass;
+                           func slow -0.184 ns at 82 north column inputs
+   clock report            top registers 5.072 ns mean, spread 1.108 ns (slow), 0.478 ns (fast);
+                           partition registers 2.188 ns mean, spread 0.246 ns (slow)
+
+The cell audit ran twice on each level: in the final stage on the whole database, fillers, ties, diodes,
+clock and hold buffers included, and as a step of ``make signoff`` on the final netlist::
+
+   audit_cells: build/eoc_partition/9_final.odb, 91614 approved cell instances, 3 allowed macro instances
+   audit_cells: build/eoc_top/9_final.odb, 143149 approved cell instances, 6 allowed macro instances
+   audit_cells: build/eoc_top/9_final.v, 18029 approved cell instances, 6 allowed macro instances
+   sg13g2_antennanp                         2018  approved
+   sg13g2_buf_16                            1423  approved
+   sg13g2_sdfrbpq_1                         3028  approved
+   sg13g2_slgcp_1                             96  approved
+   sg13g2_tiehi                              292  approved
+   sg13g2_tielo                              440  approved
+   AUDIT PASS
+
+The flat setup miss and the views' pass at the same column inputs lie 0.209 ns apart (``make
+abstract-distance``): 0.04 ns from the port reference, which the flat analysis takes over every register,
+and the rest from the views' scalar arcs, which do not follow the slow input slew that a ``sg13g2_buf_2``
+strip buffer gives them. The partition's budget at those inputs (4.2 ns, doc/constraints.rst) leaves the
+strip 0.1 ns, which the strip buffers and the views' distance exceed.
+
+Before and after
+----------------
+
+=============================================  ================================  ================================
+figure                                         run 24 and 28 (top), 20 (part.)   runs 38, 40 and 41
+=============================================  ================================  ================================
+partition sign-off                             PASS                              PASS
+partition setup / hold                         +0.169 / +0.040 ns                +0.139 / +0.037 ns
+partition clock buffers, hold buffers          1,600 / 732                       1,355 / 1,546
+top setup at sign-off                          -0.020 ns                         +0.020 ns         
+top capacitance pins over                      12 (371.2 fF)                     2 (375.6 fF, clock nets)
+top hold at sign-off (worst corner)            +0.006 ns                         +0.040 ns         
+flat func slow / func fast / shift fast        -0.107 / -0.023 / -0.023 ns       -0.184 / +0.024 / +0.024 ns
+partition clk pins apart (slow)                0.161 ns                          0.181 ns
+top register spread (slow)                     0.821 ns                          1.108 ns
+=============================================  ================================  ================================
+
+Open for the next pass
+----------------------
+
+* Capacitance at two far-leaf clock nets: the tree stage's repair puts wire buffers on the far-leaf nets,
+  whose wires then extract over 300 fF. The far-leaf insertion must legalize the tree first (the
+  RSZ-0086 of the 12-row copy) and place its repeaters so that no leaf wire needs a repair buffer.
+* North column inputs: the partition's input budget (4.2 ns) leaves the strip 0.1 ns, and the flat run
+  misses by 0.184 ns. Either stronger strip buffers (the plan asks for ``sg13g2_buf_4``, the floorplan
+  places ``sg13g2_buf_2``) or a partition budget that includes the strip's measured delay and the views'
+  distance, with a partition rebuild.
+* The ECO's balance stages are timed on estimates, and partition 1's branch came out 0.095 ns slower after
+  routing. The balance should place its stages where legalization keeps them and be checked on the
+  extraction of the final stage.
+* The top's register tree (1.108 ns spread at the slow corner) needs the gated subtrees balanced against
+  each other.
+* The 12-row band was not judged at global route, and the top strip's utilization and outline goal stay
+  open (DR-12).
