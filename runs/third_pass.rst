@@ -283,6 +283,20 @@ and the rest from the views' scalar arcs, which do not follow the slow input sle
 strip buffer gives them. The partition's budget at those inputs (4.2 ns, doc/constraints.rst) leaves the
 strip 0.1 ns, which the strip buffers and the views' distance exceed.
 
+Hand-off
+--------
+
+``make handoff`` wrote the 24 views of both levels from the databases of run 40 and checked them (copies
+equal their sources, clock to output falls from slow to typical to fast, each SDC reads back with the
+same clocks, port delays and worst slacks)::
+
+   handoff: 24 views of 2 levels listed in build/handoff/index.csv (commit 9fbdec171908, clean)
+
+The top's LEF failed its first check: the top's Metal1 rails end at the west and east die edges, and the
+grid generator makes the rail ends supply pins (31 for VDD and 32 for VSS). The top's LEF session now
+allows those rail ends beside the TopMetal2 pins and nothing else (seen to fail on the partition's
+database, whose pins lie on TopMetal1).
+
 Before and after
 ----------------
 

@@ -36,7 +36,13 @@ the two analyses in `doc/integration.rst`. The RTL is frozen at commit 64d891b a
 pass. The bench gained directed sections for the surviving mutants (runs/mutants.rst); they were set aside
 for the sign-off run, whose recorded figures are those of the earlier bench, and come back after it.
 
-Release 1.0 was not made: the top is not signed off and `signoff run --release` was not run.
+The hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlists with and without supplies,
+SPEF per corner and SDC per mode for both levels) were written from the databases of run 40, built at
+a9ff81f, and listed in `build/handoff/index.csv` at commit 9fbdec1 with the sha256 of every view and
+database. The pin order files `doc/pins/*.csv` come from the same top database (`make pin-orders`).
+
+Release 1.0 was not made: the top is not signed off, no `make signoff` ran from an empty build folder on
+one commit from start to end, and `signoff run --release` was not run.
 
 ## Targets and results
 
