@@ -52,7 +52,7 @@ the routed layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| readout clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.139 ns; top +0.020 ns | partition run 38 (a101363) and 40 (a9ff81f); top run 41 (ceed2a6, databases of run 40) |
+| readout clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.139 ns; top +0.020 ns | partition runs 38 (ebafdef) and 40 (a9ff81f); top run 41 (ceed2a6, databases of run 40) |
 | hold at the fast corner (1.32 V, -40 C) and every other corner | slack >= 0 | partition +0.037 ns; top +0.040 ns | same runs |
 | flat timing of the top with the partitions' netlists | slack >= 0 in every mode and corner | func fast +0.024 ns, scan shift fast +0.024 ns and slow +4.448 ns pass; func slow -0.184 ns at 82 north column inputs (listed, cause in signoff/pending) | `scripts/flat_timing.tcl`, run 40 (a9ff81f) |
 | capacitance | <= 300 fF | partition passes; top 2 pins over, worst 375.6 fF on two far-leaf clock nets (listed) | runs 40 and 41 |
