@@ -42,8 +42,14 @@ set outside [at_mean_arrival clk]
 set top_clock_spread 0.1
 
 # matrix column bus and fast-OR
+# 4.1 ns at the top's north ports, plus what lies between those ports and this partition's pins: the
+# strip buffer and its wire (0.11 ns, slow corner, run 40), and the on-chip variation of the top's clock
+# path to the partition's clk pin (about 3.1 ns at the slow corner), which flat timing counts late at the
+# port reference and early at the partition's registers, 10% of it or 0.31 ns. The last 0.08 ns cover
+# the spread of the four clk pins. Flat timing read these paths 0.37 ns worse than the partition alone
+# did at 4.2 ns (run 40), so 4.2 ns left the flat analysis 0.18 ns short.
 set matrix_inputs [get_ports {col_data_i[*] col_fast_or_i[*]}]
-set_input_delay {*}$outside -max 4.2 $matrix_inputs
+set_input_delay {*}$outside -max 4.6 $matrix_inputs
 set_input_delay {*}$outside -min -$top_clock_spread $matrix_inputs
 
 # matrix select and stamps

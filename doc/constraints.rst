@@ -217,10 +217,14 @@ For a south-edge signal the 7.5 ns period is then shared as follows, and the sam
      - derivation
    * - matrix bus and fast-OR
      - ``col_data_i``, ``col_fast_or_i``
-     - 4.2
+     - 4.6
      -
-     - 4.1 at the top port, plus 0.01 from the port driver into the strip buffer and 0.09 of margin for the short
-       wire and a strip buffer weaker than ``sg13g2_buf_4``. The strip buffer itself is the partition's driving cell.
+     - 4.1 at the top port, plus 0.11 for the strip buffer and its wire (slow corner, run 40), 0.31 for the on-chip
+       variation of the top's clock path to the partition's ``clk`` pin (10% of its 3.1 ns at the slow corner, counted
+       late at the port reference and early at the partition's registers in flat timing) and 0.08 for the spread of
+       the four ``clk`` pins. The strip buffer (``sg13g2_buf_4``) is the partition's driving cell. Until run 41 the
+       budget was 4.2 ns (4.1 plus 0.1 for the strip), and flat timing read these paths 0.37 ns worse than the
+       partition alone, -0.184 ns at 82 endpoints (run 40).
    * - matrix select and stamps
      - ``col_select_o``, ``ts_query_o``, ``ts_tag_o``
      -

@@ -153,6 +153,51 @@ set_propagated_clock [all_clocks]
 # in run 18. Sinks of one leaf net within 150 um of each other form a group, and each group that lies
 # more than 250 um from the driver gets a sg13g2_buf_8 at its middle sink. On a copy of the placed top
 # this took the worst register clock slew from 0.50 to 0.19 ns at the slow corner, with 57 buffers.
+#
+# Every buffer of the clock network is a driver here, not only the tree builder's clkbuf_* cells: in
+# run 40 its delaybuf_* cells and the wire buffers of -repair_clock_nets drove leaf buffers 1,200 um
+# away, and sign-off found 375.6 and 356.8 fF on two of those nets against 300 fF.
+proc clock_network_buffers {} {
+  set block [ord::get_db_block]
+  set seen [dict create]
+  set drivers [dict create]
+  set pending {}
+  foreach name {clk pclk} {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend pending $net
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        dict set drivers [$inst getName] $inst
+        set output [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  return [dict values $drivers]
+}
+
 proc buffer_far_leaves {limit_um cluster_um hop_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -160,8 +205,9 @@ proc buffer_far_leaves {limit_um cluster_um hop_um} {
   set reach [expr {$cluster_um * $dbu}]
   set hop [expr {$hop_um * $dbu}]
   set added 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+  set drivers [clock_network_buffers]
+  puts "clock network buffers: [llength $drivers]"
+  foreach inst $drivers {
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [$net isDoNotTouch]} continue
     lassign [[$inst findITerm X] getAvgXY] ok x0 y0
@@ -230,6 +276,11 @@ proc buffer_far_leaves {limit_um cluster_um hop_um} {
   return $added
 }
 
+# The tree builder leaves its buffers unlegalized, and a buffer placed outside the rows (one at
+# y = -122 um with a 12-row band) gave the far-leaf insertion a position off the rows (RSZ-0086), so
+# the tree is legalized first.
+detailed_placement
+estimate_parasitics -placement
 puts "clock leaf buffers: [buffer_far_leaves 250 150 500]"
 
 # trunk geometry

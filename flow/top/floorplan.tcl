@@ -323,7 +323,7 @@ foreach {name type} {VDD POWER VSS GROUND} {
   lappend supplies $type $net
 }
 
-set input_buffer sg13g2_buf_2
+set input_buffer sg13g2_buf_4
 set output_buffer sg13g2_buf_4
 set row_tops {}
 set row_orients {}
