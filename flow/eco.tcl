@@ -178,7 +178,7 @@ proc split_heavy_nets {} {
     }
     set net [$iterm getNet]
     set driver [[$iterm getInst] getName]
-    if {[$net getSigType] eq "CLOCK" || [regexp {^(clkbuf|clkleaf|clk_)} $driver] || [$net isDoNotTouch]} {
+    if {[$net getSigType] eq "CLOCK" || [regexp {^(clkbuf|clkleaf|clkskew|delaybuf|clk_)} $driver] || [$net isDoNotTouch]} {
       puts "split: $name left, a clock or dont_touch net"
       continue
     }

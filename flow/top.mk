@@ -111,7 +111,7 @@ $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place_report.stamp
 # clock tree, partition trunk, SRAM clock taps and timing repair
 top-cts: $(TOP_DIR)/6_cts.odb
 
-$(TOP_DIR)/6_cts.stamp: $(TOP_DIR)/5_place.odb flow/top/cts.tcl $(TOP_INPUTS) FORCE
+$(TOP_DIR)/6_cts.stamp: $(TOP_DIR)/5_place.odb flow/top/cts.tcl flow/top/register_balance.tcl $(TOP_INPUTS) FORCE
 	$(call content_stamp)
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.stamp

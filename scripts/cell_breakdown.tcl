@@ -57,6 +57,7 @@ set rules {
   {"clock tree buffers" "clock_tree_synthesis" {^clkbuf_} {sg13g2_buf_*}}
   {"clock tree buffers" "clock_tree_synthesis delay buffers" {^delaybuf_\d+_} {sg13g2_buf_*}}
   {"clock tree buffers" "top far-leaf buffers" {^clkleaf\d*$} {sg13g2_buf_*}}
+  {"clock tree buffers" "top register tree balance" {^clkskew\d*$} {sg13g2_buf_*}}
   {"clock tree buffers" "top trunk and balance" {^clk_(trunk_.+|register_head|delay_\d+)$} {sg13g2_buf_*}}
   {"clock tree buffers" "ECO trunk balance" {^clk_rebalance_\d+$} {sg13g2_buf_*}}
   {"clock tree dummy loads" "clock_tree_synthesis" {^clkload\d+$} {sg13g2_inv_* sg13g2_buf_*}}

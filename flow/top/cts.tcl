@@ -283,6 +283,23 @@ detailed_placement
 estimate_parasitics -placement
 puts "clock leaf buffers: [buffer_far_leaves 250 150 500]"
 
+# register tree balance
+# The far-leaf repeaters came after the tree builder's balance and spread the registers from 0.82 to
+# 1.06 ns (slow, run 42). Delay stages at the highest node of each early subtree (register_balance.tcl)
+# took a copy of run 40's placement to 0.43 ns (slow) and 0.36 ns (fast), and hold buffers from 940 to 561
+# (run 44). A sg13g2_buf_2 stage there takes about 0.13 ns at the slow corner. The second round, after
+# legalization, adds the stages that the first one's estimate missed.
+source flow/top/register_balance.tcl
+estimate_parasitics -placement
+balance_register_tree sg13g2_buf_2 slow 0.13e-9
+detailed_placement
+estimate_parasitics -placement
+balance_register_tree sg13g2_buf_2 slow 0.13e-9
+detailed_placement
+estimate_parasitics -placement
+lassign [arrival_range [register_arrivals] slow] count low mean high
+puts [format "register tree balanced: %d sinks, min %s, mean %s, max %s ns (slow, before the trunk)" $count [ns $low] [ns $mean] [ns $high]]
+
 # trunk geometry
 set rows [$block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
@@ -573,7 +590,7 @@ foreach entry $sram_clock_pins {
 lassign [arrival_range [dict get [::clock_arrival::latencies [::clock_arrival::macros]] pclk] slow] count low mean high
 puts [format "pclk register arrival slow: %d sinks, min %s, mean %s, max %s ns" $count [ns $low] [ns $mean] [ns $high]]
 
-puts "clock buffers: [count_insts {clkbuf_* clkleaf* delaybuf_* clk_trunk_* clk_register_head clk_delay_*}] (trunk and balance [count_insts {clk_trunk_* clk_register_head clk_delay_*}]), dummy loads: [count_insts clkload*], hold buffers: [count_insts {hold[0-9]*}]"
+puts "clock buffers: [count_insts {clkbuf_* clkleaf* clkskew* delaybuf_* clk_trunk_* clk_register_head clk_delay_*}] (trunk and balance [count_insts {clk_trunk_* clk_register_head clk_delay_*}]), dummy loads: [count_insts clkload*], hold buffers: [count_insts {hold[0-9]*}]"
 puts "elapsed [expr {[clock seconds] - $started}] s"
 
 write_stage 6_cts
