@@ -1082,9 +1082,13 @@ reaches the four partition ``clk`` pins in their east channels, at x = 2,500p + 
 registers are balanced to the partition pins plus the partitions' insertion delay as the routed
 partition's Liberty views give it, with the mean of the slow-corner and fast-corner gaps brought to zero,
 because the trunk's delay scales with the corner more than the register tree's (runs/second_pass.rst).
-Leaf nets of the tool's tree whose sinks lie more than 250 um from their driver get a buffer at the
-sinks, and repeaters at most 500 um apart on the way, since a 1,256 um leaf wire extracted 0.33 pF against
-the 0.30 pF limit. After routing, the ECO stage balances the trunk again on the extracted wires: each
+Once the tool's tree is legalized, every net of a clock buffer in the tree (the tool's tree buffers, its
+delay buffers and the wire buffers of its net repair) whose sinks lie more than 250 um from their driver
+gets a buffer at the sinks, and repeaters at most 500 um apart on the way, since a 1,256 um leaf wire
+extracted 0.33 pF against the 0.30 pF limit. The repeaters come after the tool's balance and made the
+registers behind them later, so the register tree then gets ``sg13g2_buf_2`` delay stages at the highest
+node of each subtree that ends early, until every subtree ends within a stage of the latest register
+(``flow/top/register_balance.tcl``, runs/fourth_pass.rst). After routing, the ECO stage balances the trunk again on the extracted wires: each
 branch gets ``sg13g2_buf_2`` stages in front of its pin buffer until it is within half a stage of the
 latest, and the registers are balanced against the partitions once more. The partition streams cross up to half the strip, so their setup and hold are judged in a flat
 run of both levels, and hold is fixed with buffers only.

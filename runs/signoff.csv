@@ -2,33 +2,33 @@ name,figure,value
 eoc_partition,bench_cycles,17874
 eoc_partition,bench_out_words_per_cycle,1
 eoc_partition,bench_pixels_per_cycle,1009
-eoc_partition,cell_area_um2,505514
+eoc_partition,cell_area_um2,503536
 eoc_partition,core_area_um2,1.54993e+06
 eoc_partition,die_area_um2,1.5749e+06
 eoc_partition,excepted_endpoints,0
 eoc_partition,exceptions,5
-eoc_partition,hold_slack_ns,0.037259
+eoc_partition,hold_slack_ns,0.039579
 eoc_partition,period_ns,7.5
-eoc_partition,power_mw,12.3937
-eoc_partition,setup_slack_ns,0.139205
+eoc_partition,power_mw,12.4586
+eoc_partition,setup_slack_ns,0.108741
 eoc_partition,synth_cells,20474
 eoc_partition,timed_endpoints,20393
-eoc_partition,wire_length_um,1.88063e+06
+eoc_partition,wire_length_um,1.89021e+06
 eoc_top,bench_backlog_words_per_cycle,1
 eoc_top,bench_cycles,17874
 eoc_top,bench_latency_cycles,16
 eoc_top,bench_out_words_per_cycle,1
 eoc_top,bench_pixels_per_cycle,1009
-eoc_top,cell_area_um2,388652
+eoc_top,cell_area_um2,386814
 eoc_top,core_area_um2,8.73166e+06
 eoc_top,die_area_um2,8.8074e+06
-eoc_top,excepted_endpoints,1938
+eoc_top,excepted_endpoints,1940
 eoc_top,exceptions,15
-eoc_top,hold_slack_ns,0.04029
+eoc_top,hold_slack_ns,0.054767
 eoc_top,max_delays_ns,32.5
 eoc_top,period_ns,7.5
-eoc_top,power_mw,69.8624
-eoc_top,setup_slack_ns,0.020238
+eoc_top,power_mw,70.9652
+eoc_top,setup_slack_ns,0.150177
 eoc_top,synth_cells,7969
-eoc_top,timed_endpoints,19567
-eoc_top,wire_length_um,1.82622e+06
+eoc_top,timed_endpoints,19568
+eoc_top,wire_length_um,1.78882e+06
