@@ -77,8 +77,8 @@ through a directed test on the design as built before anything was changed.
      - high
      - A strip of three standard-cell rows along the top's north edge holds one buffer for each of the
        1,488 north ports (Top floorplan).
-     - ``signoff run signoff/eoc_top.toml`` on the routed top (runs 24 and 28, and run 40 from ``make
-       signoff``): the port buffer rule passes
+     - ``signoff run signoff/eoc_top.toml`` on the routed top (runs 24 and 28, and runs 40, 45 and 46 from
+       ``make signoff``): the port buffer rule passes
    * - DR-9
      - The partition ``clk`` pin at the centre of the south edge fell on the centre SRAM bank, so the clock
        ran 300 um along the edge before turning north.
@@ -86,7 +86,8 @@ through a directed test on the design as built before anything was changed.
      - ``clk`` sits alone in the channel between the two first-level barrel banks, at the same x in every
        partition (Partition floorplan).
      - ``scripts/check_floorplan.tcl`` item ``clock_pin``, run by CI on the placed databases; passes
-       on the placed partition, planned for the top
+       on the placed partition and, as a step of ``make signoff``, on the routed partition and the routed
+       top, whose ``clk`` lies at the centre of its south edge (runs 45 and 46)
    * - DR-10
      - SRAM read access was understated, and the SRAM input hold at the slow corner needed about 950 hold
        buffers a partition that the cell counts left out.
@@ -98,7 +99,7 @@ through a directed test on the design as built before anything was changed.
        data inputs of the first-level barrel banks, fixed by the clock tree: with the SRAM clocks 0.68 to 0.70 ns early at the slow
        corner, hold is +0.022 ns with 474 hold buffers (``make partition-cts``, runs/partition_cts_first.rst);
        at the top the output buffer banks' clocks are tapped 0.25 to 0.80 ns early (slow) and hold passes at
-       sign-off on the routed top (runs 24 and 28)
+       sign-off on the routed top (runs 24, 28, 45 and 46)
    * - DR-11
      - Column bus lines at (i + 0.5) x 9.77 um put lines 254 and 255 outside the partition and off the
        Metal4 grid.
@@ -114,8 +115,8 @@ through a directed test on the design as built before anything was changed.
      - None possible within the floorplan rules. The target stays, and the measured figure is listed in
        ``signoff/pending`` while it is missed (Top floorplan).
      - ``scripts/check_floorplan.tcl`` item ``utilization`` on the placed top (``make top-floorplan-check``,
-       outside CI) and on the routed top (run 24, 24.3%; run 40), listed in ``signoff/pending`` with the
-       outline goal. Open. The bound of this floorplan, with no row above the banks, is 35.6% (Top strip
+       outside CI) and on the routed top (run 24, 24.3%; run 45, 24.2%), listed in ``signoff/pending`` with the
+       outline goal. Open. The bound of this floorplan, with no row above the banks, is 35.4% (Top strip
        utilization)
    * - DR-13
      - The column queue sustains one column per cycle only when its entries match the select-to-credit

@@ -9,10 +9,10 @@ TopMetal2. Inside it the four ``eoc_partition`` instances are hardened blocks, e
 of 50 columns.
 
 Figures below name the run that measured them, numbered as in the run table (Runs). The databases of the
-hand-off are those of ``make signoff`` (runs 38 and 40, sign-off of the top in run 41). The partition
-signed off in runs 38 and 40, and the top is not signed off (Known misses). The top's floorplan, pins and
-placement are those of run 24, which every later top run kept unchanged, so figures of its geometry name
-run 24.
+hand-off are those of ``make signoff`` from an empty build folder (run 45 at ``cb03ce4``, and run 46 at
+the release commit, whose databases are byte for byte the same). The partition is signed off, and the top
+is not (Known misses). The top's floorplan and pins are those of run 24, which every later top run kept
+unchanged, so figures of its geometry name run 24; its placement, tree and routing are those of run 45.
 
 Placement in the chip
 =====================
@@ -80,7 +80,7 @@ Signal pins lie on the north and south edges only, all on Metal4. The east and w
      - clocks, resets, output stream, window strobe, APB and scan
 
 Every north pin lies exactly over the partition pin that it serves. Behind each north input is one
-``sg13g2_buf_2`` in the strip, and each north output is driven by one ``sg13g2_buf_4`` in the strip (run 24).
+``sg13g2_buf_4`` in the strip, and each north output is driven by one ``sg13g2_buf_4`` in the strip (run 45).
 
 The supply pins ``VDD`` and ``VSS`` are the top's TopMetal2 straps, 2.2 um wide and running the whole width
 of the die, twelve for each net at a pitch of 75.6 um. The ``VDD`` straps lie at y = 45.57 to 866.00 um and
@@ -94,14 +94,15 @@ Channels and layers
 The partitions are 20 um apart, at x = 2,490 to 2,510, 4,990 to 5,010 and 7,490 to 7,510 um, and leave
 10 um at the east and west edges of the die. The channels carry the TopMetal1 feeder pairs that join the
 band's grid to the TopMetal2 straps and to the strip. Every north port meets only its strip buffer and its
-partition pin, so the only signals between the band and the strip are those of the clock tree. In run 24
-the tree put five of its buffers in the strip above the centre channel and ran three Metal2 wires
-of 635 um north from the band, one in that channel (x = 4,992.00 um) and two along the east edge of
-partition 1 (x = 4,985.28 and 4,985.76 um), inside its outline but clear of its obstructions.
+partition pin, so no signal needs to run between the band and the strip. In run 45 no signal wire of the
+top lies between y = 300 and 800 um, in the channels or elsewhere (read from the final DEF). In run 24 the
+clock tree had put five of its buffers in the strip and run three Metal2 wires of 635 um north from the
+band, two of them along the east edge of partition 1; the tree stage now legalizes the tree before its
+far-leaf step, and no tree buffer is in the strip.
 
 The partition's view blocks every layer that it uses, Metal1 to TopMetal1, so the top routes nothing else
-over a partition but its TopMetal2 straps. The table gives the routed wire of the top by layer (run 24,
-from the final layout).
+over a partition but its TopMetal2 straps. The table gives the routed wire of the top by layer (run 45,
+from sign-off's routing figures and the final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -115,23 +116,23 @@ from the final layout).
      - none
      - rails of the band and the strip
    * - Metal2
-     - 286,009
-     - two clock wires, 1,270 um
+     - 273,292
+     - none
      - none
    * - Metal3
-     - 870,418
+     - 868,349
      - none
      - none
    * - Metal4
-     - 69,463
+     - 55,969
      - none
      - none
    * - Metal5
-     - 607,336
+     - 590,790
      - none
      - straps over the output buffer banks
    * - TopMetal1
-     - 2,697
+     - 419
      - none
      - band straps and channel feeders
    * - TopMetal2
@@ -240,9 +241,10 @@ are asynchronous. Both enter on the south edge, each driven in the constraints b
 ``pclk`` feeds the APB slave alone.
 
 The table gives the clock arrival after the clock pin, from the flow's clock report (``make clock-report``)
-on the extracted routed databases of run 40. A partition's register arrival is the arrival at its clock
-pin plus the partition's insertion delay, 2.117 ns (slow) and 0.943 ns (fast) from its clock pin to the
-mean of its registers. The typical corner is not in the clock report.
+on the extracted routed databases of run 45. A partition's register arrival is the arrival at its clock
+pin plus the partition's insertion delay, 2.125 ns (slow) and 0.947 ns (fast) from its clock pin to the
+mean of its registers. The typical corner is not in the clock report; sign-off gives the mean register
+arrival there as 3.208 ns for ``clk`` and 0.842 ns for ``pclk`` (run 45).
 
 .. list-table::
    :header-rows: 1
@@ -257,37 +259,37 @@ mean of its registers. The typical corner is not in the clock report.
    * - ``clk``
      - 4,999.68
      - slow_1p08V_125C
-     - 5.072 (4.753 to 5.860), 2,429 registers
-     - 2.923 to 3.104
-     - 5.040 to 5.221
-     - 40
+     - 5.092 (4.645 to 5.387), 2,429 registers
+     - 2.834 to 2.896
+     - 4.959 to 5.021
+     - 45
    * - ``clk``
      - 4,999.68
      - fast_1p32V_m40C
-     - 2.188 (2.032 to 2.510)
-     - 1.168 to 1.244
-     - 2.111 to 2.187
-     - 40
+     - 2.179 (1.999 to 2.328)
+     - 1.130 to 1.161
+     - 2.077 to 2.108
+     - 45
    * - ``pclk``
      - 4,275.84
      - slow_1p08V_125C
-     - 1.274 (1.174 to 1.693), 721 registers
+     - 1.325 (1.210 to 1.691), 721 registers
      -
      -
-     - 40
+     - 45
    * - ``pclk``
      - 4,275.84
      - fast_1p32V_m40C
-     - 0.546 (0.503 to 0.721)
+     - 0.570 (0.524 to 0.717)
      -
      -
-     - 40
+     - 45
 
 Every port budget counts from the mean clock arrival at the top's registers of the port's clock, so a
 neighbour meets the budgets only when its registers are clocked at that arrival. The chip's tree must
-therefore deliver ``clk`` to the matrix and serializer registers about 5.07 ns (slow) and 2.19 ns (fast)
-after it reaches the block's ``clk`` pin, and ``pclk`` to the chip controller's registers about 1.28 ns
-(slow) and 0.55 ns (fast) after it reaches the ``pclk`` pin.
+therefore deliver ``clk`` to the matrix and serializer registers about 5.09 ns (slow) and 2.18 ns (fast)
+after it reaches the block's ``clk`` pin, and ``pclk`` to the chip controller's registers about 1.33 ns
+(slow) and 0.57 ns (fast) after it reaches the ``pclk`` pin.
 
 Port budgets
 ============
@@ -380,11 +382,12 @@ readout period (7.5 ns), and removal is not checked. The scan budgets above hold
 the tester keeps the scan ports still. In scan shift every data port of the top has 20 ns against its
 clock at the 50 ns shift period.
 
-Sign-off of the top with the partition views met every port budget (run 41). Its worst setup slack is
-+0.020 ns at the slow corner, and its worst hold slack +0.040 ns at the fast corner and +0.061 ns at the slow
-one. The ECO stage set the offset between the top's registers and the partitions by the north column
-inputs, which left them +0.129 ns of setup and +0.139 ns of hold on its estimates, so the matrix has little
-margin to give away on ``col_data_i`` in either direction (Partition views and flat timing).
+Sign-off of the top with the partition views met every port budget (run 45). Its worst setup slack is
++0.150 ns at the slow corner, and its worst hold slack +0.055 ns at the fast corner and +0.208 ns at the slow
+one. The ECO stage keeps the offset between the top's registers and the partitions where the tree stage
+put it, which left the north column inputs +0.239 ns of setup (slow) and +0.184 ns of hold (fast) on its
+estimates; a stage before the register head would have taken setup to +0.140 ns. Flat timing reads those
+inputs at +0.176 ns of setup and +0.062 ns of hold (Partition views and flat timing).
 
 Resets
 ======
@@ -447,27 +450,26 @@ chain crosses between the clocks.
      - ``clk``
      - 995, 994, 994, 994
      - under partition p
-     - 20
+     - 45
    * - 16 and 17, the top's ``clk`` flops
      - ``clk``
      - 1,212 each
      - west of the banks
-     - 21
+     - 45
    * - 18, the top's ``pclk`` flops
      - ``pclk``
      - 716
      - west of the banks
-     - 21
+     - 45
 
 In scan shift both clocks run at 50 ns, ``scan_en_i`` and ``test_mode_i`` are 1, and ``rst_n`` and
 ``presetn`` are held at 1. In test mode every reset synchronizer passes its reset pin straight through.
-``scan_en_i`` reaches 3,236 scan enable pins of the top through 464 buffers (run 21, the placement that
-run 24 routed).
+``scan_en_i`` reaches 3,236 scan enable pins of the top through 464 buffers (run 45).
 
 While ``test_mode_i`` is 1, every bit of ``col_select_o`` is 0, whatever the select registers hold. Each
 partition gates its select register outputs with ``test_mode_i``, so no column is selected during scan
 shift or capture and no two columns drive the shared bus lines at once. The shift simulation of the routed
-top found no select high in 2,466 shift cycles through all 19 chains (run 24). The readout outputs carry no
+top found no select high in 2,466 shift cycles through all 19 chains (run 45). The readout outputs carry no
 meaning in test mode. In functional mode ``scan_en_i`` and ``test_mode_i`` are held at 0.
 
 Only functional mode and scan shift are timed. No capture mode is constrained.
@@ -515,18 +517,18 @@ The drops of the two levels add. Both figures are taken at the power of the work
      - run
    * - ``eoc_partition``
      - 1.5%
-     - 0.084% (1.01 mV)
-     - 0.077% (0.93 mV)
-     - 40
+     - 0.073% (0.87 mV)
+     - 0.061% (0.74 mV)
+     - 45
    * - ``eoc_top``
      - 1.5%
-     - 1.28% (15.4 mV)
-     - 1.28% (15.3 mV)
-     - 41
+     - 1.30% (15.6 mV)
+     - 1.29% (15.5 mV)
+     - 45
    * - sum of the worst drops
      - 3%
      - 1.37%
-     - 1.36%
+     - 1.35%
      -
 
 Power on the workload
@@ -534,9 +536,9 @@ Power on the workload
 
 Power is that of the final netlist with extracted parasitics at the typical corner (typ_1p20V_25C), with the
 activity of the bench's workload run (random clusters, dense and masked noisy columns, and an output stall
-followed by a serializer ready 95% of the time), 87,328 ns long with ``clk`` at 7.5 ns and ``pclk`` at
-25 ns. The matrix side sustains 1,009 pixels per cycle in that run. Glitches are not counted, and each
-partition counts at the power of its own run.
+followed by a serializer ready 95% of the time; ``+test=workload``), 134,053 ns long with ``clk`` at
+7.5 ns and ``pclk`` at 25 ns (87,328 ns with the bench of run 40). The matrix side sustains 1,009 pixels
+per cycle in that run. Glitches are not counted, and each partition counts at the power of its own run.
 
 .. list-table::
    :header-rows: 1
@@ -546,17 +548,17 @@ partition counts at the power of its own run.
      - current at 1.20 V (mA)
      - run
    * - ``eoc_partition``, each
-     - 12.31
-     - 10.3
-     - 40
+     - 12.46
+     - 10.4
+     - 45
    * - ``eoc_top``, four partitions included
-     - 68.90
-     - 57.4
-     - 41
+     - 70.97
+     - 59.1
+     - 45
    * - ``eoc_top`` without the partitions (top cells and output buffer banks)
-     - 19.66
-     - 16.4
-     - 41 and 40
+     - 21.13
+     - 17.6
+     - 45
 
 Partition views and flat timing
 ===============================
@@ -592,12 +594,12 @@ tree stage stops when the two LEF views differ.
 
 Each Liberty view is written in a separate session with the partition's propagated clock tree, so its
 arcs hold the partition's insertion delay. The top's clock tree was balanced to the insertion delay of the
-routed partition's views, 2.179 ns at the slow corner and 1.004 ns at the fast corner (run 30), and the ECO
-set the registers' offset from the partitions by the slack at the north column inputs (runs/third_pass.rst).
+routed partition's views, 2.202 ns at the slow corner and 0.987 ns at the fast corner (run 45), and the ECO
+balanced the trunk's branches again on the extracted wires (runs/third_pass.rst, runs/fourth_pass.rst).
 
 The flow also times the top flat, with the four partitions as netlists with their extractions
-(``make flat-timing``). The two analyses differ most at the north column inputs, which pass a strip buffer
-in the top and then the partition's input logic.
+(``make flat-timing``). The two analyses differ most at the partition inputs, whose paths run on in the
+partition's own logic.
 
 .. list-table::
    :header-rows: 1
@@ -607,17 +609,17 @@ in the top and then the partition's input logic.
      - flat
      - run
    * - worst setup, func, slow
-     - +0.020 ns
-     - -0.184 ns, 82 column inputs (partition 2 worst)
-     - 41 and 40
+     - +0.150 ns
+     - +0.150 ns (a top register path); north column inputs +0.176 ns
+     - 45
    * - worst hold, func, fast
-     - +0.040 ns, the worst of every mode and corner
-     - +0.024 ns
-     - 41 and 40
+     - +0.055 ns, the worst of every mode and corner
+     - +0.004 ns (``scan_in_i[17]`` into a top register); across a partition edge +0.039 ns
+     - 45
    * - worst hold, scan shift, fast
-     - +0.040 ns or more
-     - +0.024 ns
-     - 41 and 40
+     - +0.055 ns or more
+     - +0.004 ns, as in functional mode
+     - 45
 
 ``make abstract-distance`` times the same top netlist and extraction both ways, with the same SDC, mode and
 corner, and reports the worst slack of each path class. The distance is the views' slack less the flat slack,
@@ -630,50 +632,53 @@ so a positive figure means that the views read more slack than the partition rea
      - setup, func, slow: flat, views, distance (ns)
      - hold, func, fast: flat, views, distance (ns)
    * - top register to top register
-     - 0.045, 0.045, 0.000
-     - 0.057, 0.057, 0.000
+     - 0.150, 0.150, 0.000
+     - 0.061, 0.061, 0.000
    * - top port to top register
-     - 1.868, 1.911, +0.043
-     - 0.024, 0.058, +0.034
+     - 1.882, 1.789, -0.093
+     - 0.004, 0.060, +0.056
    * - top register to top port
-     - 3.467, 3.424, -0.043
-     - 0.100, 0.071, -0.029
+     - 3.622, 3.715, +0.093
+     - 0.113, 0.058, -0.055
    * - north column inputs (strip buffers)
-     - -0.184, 0.025, +0.209
-     - 0.047, 0.141, +0.094
+     - 0.176, 0.239, +0.063
+     - 0.062, 0.196, +0.134
    * - band inputs (top register to partition)
-     - 0.202, 0.425, +0.223
-     - 0.232, 0.284, +0.052
+     - 0.238, 0.513, +0.275
+     - 0.287, 0.344, +0.057
    * - partition reset input
-     - 0.278, 0.646, +0.368
-     - 1.069, 1.032, -0.037
+     - 0.514, 0.809, +0.295
+     - 0.769, 0.786, +0.017
    * - partition scan inputs
-     - 5.169, 5.381, +0.212
-     - 0.049, 0.120, +0.071
+     - 5.088, 5.210, +0.122
+     - 0.039, 0.149, +0.110
    * - partition column outputs
-     - 1.154, 1.166, +0.012
-     - 0.191, 0.147, -0.044
+     - 1.167, 1.312, +0.145
+     - 0.187, 0.109, -0.078
    * - partition band outputs
-     - 2.590, 2.646, +0.056
-     - 0.051, 0.040, -0.011
+     - 2.466, 2.516, +0.050
+     - 0.065, 0.055, -0.010
    * - partition scan outputs
-     - 5.701, 5.708, +0.007
-     - 0.151, 0.105, -0.046
+     - 5.925, 6.065, +0.140
+     - 0.201, 0.122, -0.079
 
-These figures are for the databases of run 40 (``make abstract-distance``). The port delays count from the
+These figures are for the databases of run 45 (``make abstract-distance``). The port delays count from the
 register nearest the mean clock arrival, which the flat analysis takes over every register and the views
-over the top's alone: 5.109 against 5.068 ns at the slow corner and 2.150 against 2.186 ns at the fast
-corner, so about 0.04 ns of each distance on a path from or to a top port comes from the constraints. In
-run 24, whose registers were 0.34 ns ahead of the partitions, that share was 0.18 ns. The rest comes from
-the views, whose setup and hold arcs are scalar and do not follow the slew that the strip buffers and the
-band's wires give the partition's inputs. Taken pin by pin over the 1,224 column input pins, the largest
-distance was 0.210 ns at setup and 0.139 ns at hold.
+over the top's alone: 4.998 against 5.087 ns at the slow corner and 2.103 against 2.177 ns at the fast
+corner. The top's registers now arrive after the partitions' at both corners, so on a path from a top port
+about 0.09 ns (slow) and 0.07 ns (fast) of each distance comes from the constraints, in the views' disfavour
+at setup and in their favour at hold. The rest comes from the views themselves. Their setup and hold arcs
+are scalar, and they carry only part of the on-chip variation of the partition's own clock tree and logic:
+in run 40 the setup arc at ``col_data_i[160]`` was 0.514 ns, where the partition's path gives 0.61 ns with
+its 5% derates and 0.39 ns without them (runs/fourth_pass.rst). Taken pin by pin over the 1,224 column
+input pins, the largest distance was 0.065 ns at setup and 0.204 ns at hold.
 
-The tolerance for integration follows from that: a path into a partition input must keep 0.40 ns of setup
-slack and 0.15 ns of hold slack against the views (the reset input 0.60 ns of setup), or be judged in a flat
-run. The partition's input hold budget of -0.1 ns (Timing constraints) covers the hold side, and the flat
-runs pass hold in both modes. At setup the north column inputs miss by 0.184 ns flat while the views read
-+0.025 ns, which is listed below.
+The tolerance for integration follows from that: a path into a partition input must keep 0.45 ns of setup
+slack and 0.25 ns of hold slack against the views (the reset input 0.60 ns of setup), or be judged in a
+flat run. Pin by pin the largest distances of run 45 were 0.403 ns at setup (band inputs) and 0.204 ns at
+hold (column inputs). The partition's column-input budget (4.6 ns, Timing constraints) carries the on-chip variation
+of the top's clock path to the partition, and its input hold budget of -0.1 ns the spread of the four
+``clk`` pins; with them the flat runs pass every mode and corner (run 45).
 
 Hand-off views
 ==============
@@ -681,7 +686,7 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final databases into ``build/handoff/LEVEL/``,
 after ``make signoff`` in the same checkout, and lists them in ``build/handoff/index.csv`` with their
 source database, the sha256 of both, the commit and whether each is an estimate. The views of this
-release candidate were written from the databases of run 40.
+release were written from the databases of run 46, at the release commit (Release 1.0 in the README).
 
 .. list-table::
    :header-rows: 1
@@ -726,26 +731,22 @@ Known misses
      - requirement
      - measured
      - run
-   * - capacitance of the top, slow
-     - at most 300 fF
-     - 2 pins over, 375.6 fF (``wire8145/X``) and 356.8 fF (``max_length8147/X``), both on far-leaf clock nets
-     - 40 and 41
-   * - flat setup, func, slow
-     - slack at least 0
-     - -0.184 ns at 82 north column inputs (partition 2 worst), which sign-off against the views passes
-     - 40
    * - utilization of the top strip
      - 54%
-     - 24.3% (routed); 35.6% is the bound of this floorplan (DR-12)
-     - 40
+     - 24.2% (routed); 35.4% is the bound of this floorplan (DR-12)
+     - 45
    * - outline of the top
      - at most 7,490,000 um2 (10,000 x 749 um)
      - 8,807,400 um2 (10,000 x 880.74 um)
-     - 41
+     - 45
 
-The top is not signed off. Its sign-off (run 41) ended in SIGNOFF OPEN: the capacitance limit and the outline goal are open under the pending list, and every other check passes, DRC and LVS included. The spread of the top's ``clk`` register arrivals is 1.108
-ns at the slow corner (run 40): the tool's tree leaves its gated subtrees unbalanced, and a regional tree
-with a spine to eight taps spread them further (runs/third_pass.rst), so the tree is still the tool's with
-far-leaf buffers and repeaters. The partitions' ``clk`` pins are 0.181 ns apart at the slow corner after
-the ECO's branch balance, whose stage on partition 1 came out 0.095 ns slower after routing than its
-estimate.
+The top is not signed off: its sign-off ends in SIGNOFF OPEN, with the outline goal open under the pending
+list and every other check passed, DRC and LVS included, and ``signoff run --release`` fails it on that
+goal (Release 1.0 in the README). Both misses follow from the floorplan rule that the band must be at least
+one output buffer bank high along the whole 10,000 um edge (DR-12). The capacitance limit and the flat
+setup at the north column inputs, open in run 41, are met since run 45.
+
+The spread of the top's ``clk`` register arrivals is 0.743 ns at the slow corner and 0.329 ns at the fast
+one (run 45), against 1.108 and 0.478 ns in run 40, since the register tree gets delay stages after its
+far-leaf repeaters. The partitions' ``clk`` pins are 0.062 ns apart at the slow corner after the ECO's branch
+balance (0.181 ns in run 40).

@@ -694,11 +694,13 @@ timing-driven global placement, ``fanout*``, ``wire*`` and ``max_length*`` from 
 tree builder, for example). It fails when an instance falls in no class, or when the classes do not add
 up to every instance of the block.
 
-The table is from the databases of the sign-off run (run 38, ``make signoff`` from an empty build
-folder), which are byte for byte those of runs 30 (partition) and 37 (top). Areas are the masters'
-outlines. The counts in the sections below are from runs 20 and 24, before this pass lightened the
-partition's tree (1,600 to 1,355 clock buffers) and gave the partition's inputs from the top a hold budget
-(732 to 1,546 hold buffers); the other classes moved by less than 2%.
+The table is from the databases of the release run (run 45, ``make signoff`` from an empty build folder
+at ``cb03ce4``). Areas are the masters' outlines. The counts in the sections below are from runs 20 and
+24. Since then the partition's tree was lightened (1,600 to 1,324 clock buffers) and its inputs from the
+top got a hold budget (732 to 1,455 hold buffers); the top's tree gained the far-leaf repeaters and the
+register balance (1,522 to 1,733 clock buffers), with which its hold buffers fell from 1,908 to 604, and
+its north input strip buffers became ``sg13g2_buf_4`` (14,936 to 21,599 um2 for the strip). The other
+classes moved by less than 8%, but for the partition's 35 to 39 antenna diodes.
 
 .. list-table::
    :header-rows: 1
@@ -711,9 +713,9 @@ partition's tree (1,600 to 1,355 clock buffers) and gave the partition's inputs 
      - top own area (um2)
    * - synthesized flops
      - 3,977
-     - 252,557
+     - 252,555
      - 3,150
-     - 200,096
+     - 200,092
    * - synthesized clock gates
      - 118
      - 3,640
@@ -721,44 +723,44 @@ partition's tree (1,600 to 1,355 clock buffers) and gave the partition's inputs 
      - 2,961
    * - synthesized combinational
      - 13,093
-     - 127,650
+     - 127,917
      - 4,295
-     - 40,617
+     - 40,599
    * - scan enable tree
      - 585
      - 5,808
      - 464
      - 4,625
    * - clock tree buffers
-     - 1,355
-     - 61,463
-     - 1,555
-     - 67,146
+     - 1,324
+     - 60,057
+     - 1,733
+     - 67,839
    * - clock tree dummy loads
-     - 205
-     - 1,671
+     - 194
+     - 1,566
      - 148
-     - 951
+     - 873
    * - hold buffers
-     - 1,546
-     - 11,220
-     - 1,664
-     - 12,216
+     - 1,455
+     - 10,560
+     - 604
+     - 4,384
    * - port buffers
      - 466
-     - 3,455
+     - 3,467
      - 157
-     - 1,198
+     - 1,199
    * - strip buffers
      - 0
      - 0
      - 1,488
-     - 14,936
+     - 21,599
    * - repair buffers
-     - 4,051
-     - 31,788
-     - 2,262
-     - 27,610
+     - 4,058
+     - 31,672
+     - 2,152
+     - 26,434
    * - repair gate clones
      - 0
      - 0
@@ -770,25 +772,25 @@ partition's tree (1,600 to 1,355 clock buffers) and gave the partition's inputs 
      - 732
      - 5,313
    * - antenna diodes
-     - 33
-     - 180
-     - 2,018
-     - 10,984
+     - 39
+     - 212
+     - 2,002
+     - 10,897
    * - standard cells without fill
-     - 26,267
-     - 505,514
-     - 18,029
-     - 388,652
+     - 26,147
+     - 503,536
+     - 17,021
+     - 386,814
    * - tap cells
      - 0
      - 0
      - 0
      - 0
    * - fillers
-     - 65,347
-     - 740,546
-     - 125,120
-     - 1,703,907
+     - 65,700
+     - 742,523
+     - 126,842
+     - 1,705,745
    * - decaps
      - 0
      - 0
@@ -805,16 +807,16 @@ partition's tree (1,600 to 1,355 clock buffers) and gave the partition's inputs 
      - 4
      - 6,299,597
    * - all instances
-     - 91,617
+     - 91,850
      - 1,531,773
-     - 143,155
+     - 143,869
      - 8,584,688
 
 The kit has no tap cell, and the decaps are approved but never placed, because they break M1.b on this
 kit. No repair in these runs cloned a gate.
 
-These counts replace the plan's estimates. The partition is 17,188 synthesized and 26,267 placed
-standard cells, and the top has 7,541 synthesized and 18,029 placed own standard cells. No cell is added
+These counts replace the plan's estimates. The partition is 17,188 synthesized and 26,147 placed
+standard cells, and the top has 7,541 synthesized and 17,021 placed own standard cells. No cell is added
 or removed to meet an estimate.
 
 Partition cells
@@ -875,7 +877,7 @@ Clock tree size
 
 ``clock_tree_synthesis`` clusters the sinks in groups of eight within 60 um and inserts a buffer every
 buffer distance along the tree's longer wires. The top's tree adds the trunk to the four partition pins,
-the balance stages and the far-leaf buffers of its clock tree stage. The dummy loads are the tree
+the balance stages, the far-leaf repeaters and the register balance stages of its clock tree stage. The dummy loads are the tree
 builder's own balancing cells, mostly ``sg13g2_inv_1``.
 
 .. list-table::
@@ -917,6 +919,21 @@ builder's own balancing cells, mostly ``sg13g2_inv_1``.
      - 148
      - mostly ``sg13g2_buf_16``, with the trunk's and far-leaf repeaters' ``sg13g2_buf_8``
      - 67,146
+   * - partition, run 45
+     - 150
+     - 1,324
+     - 75
+     - 194
+     - all ``sg13g2_buf_16``
+     - 60,057
+   * - top, run 45
+     - 100
+     - 1,733
+     - 46, and 183 register balance stages
+     - 148
+     - 1,369 ``sg13g2_buf_16``, 168 ``sg13g2_buf_8`` (123 far-leaf repeaters, 45 trunk), 196 ``sg13g2_buf_2`` (183
+       register balance, 11 trunk balance, 2 ECO branch balance)
+     - 67,839
 
 The partition's tree serves 3,977 flops and 118 clock gates. In run 20 the tree builder chose
 ``sg13g2_buf_16`` (45.36 um2) for every one of its 1,528 buffers and 72 delay buffers, so that the tree
@@ -1058,11 +1075,11 @@ the standard cells (no filler, decap or tap) and the two output buffer banks ove
 
 The band cannot be lower than one bank and its halo, 136.97 um plus 10 um, which takes 39 rows, and it
 runs the whole 10,000 um of the south edge because the partitions stand on it. Without any row above the
-banks the strip would be the 2.394 mm2 less the 20 rows (0.756 mm2), 1.638 mm2. The routed top of run 24
-places 0.390 mm2 of cells and 0.193 mm2 of banks, so even that strip would be filled to 35.6%, which is
-the upper bound of this floorplan. The target of 54%, and the outline goal derived from it (7.49 mm2
+banks the strip would be the 2.394 mm2 less the 20 rows (0.756 mm2), 1.638 mm2. The routed top of run 45
+places 0.387 mm2 of cells and 0.193 mm2 of banks, so even that strip would be filled to 35.4% (35.6% with
+run 24's 0.390 mm2), which is the upper bound of this floorplan. The target of 54%, and the outline goal derived from it (7.49 mm2
 against 8.81 mm2), would need a band about 60 um lower than one bank. Both stay open (DR-12), measured at
-24.3% in run 24 by the project's floorplan check.
+24.2% in run 45 (24.3% in run 24) by the project's floorplan check.
 
 The 20 rows above the banks carry the east-west routing over them. The banks block Metal1 to Metal4 over
 1.43 mm at the centre of the band, so every net between the two halves of the band crosses there, on

@@ -51,6 +51,11 @@ no.   level           run                                          stage       W
 39    eoc_top         ECO with supplied balance stages (stopped)   ECO         n/a         n/a        n/a       0            n/a       [8]
 40    both            make signoff again, top from its ECO         sign-off    see [8]     n/a        n/a       0            n/a       [8]
 41    eoc_top         sign-off of run 40's top, setup row removed  sign-off    +0.020      0          +0.040    0            388,652   [8]
+42    eoc_top         far-leaf repeaters on every tree buffer      CTS         +0.021      0          +0.020    n/a          n/a       [9]
+43    both            make signoff at 53d8fdb, e02d35f (stopped)   n/a         n/a         n/a        n/a       n/a          n/a       [9]
+44    eoc_top         register tree balance (run 40's placement)   CTS         +0.005      0          +0.013    n/a          n/a       [9]
+45    both            make signoff from an empty build folder      sign-off    +0.150      0          +0.055    0            386,814   [9]
+46    both            make signoff, release commit fa2c026         sign-off    +0.150      0          +0.055    0            386,814   [9]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -66,7 +71,10 @@ Records:
 8. ``third_pass.rst``: the partition's tree and input hold budget, the top's register tree experiments,
    the ECO's trunk balance, hold-chain bypass and capacitance split, and the sign-off runs from an empty
    build folder. ``mutants.rst``: the bench's sections for the surviving mutants.
+9. ``fourth_pass.rst``: the far clock nets, the partition's column-input budget and the flat timing, the
+   top's register tree balance, the sign-off runs from an empty build folder (runs 45 and 46) and release
+   1.0. Runs 45 and 46 list the top's figures; the partition's are in the record.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
-``flow/report_place.tcl``, and ``eoc_partition_final.png`` and ``eoc_top_final.png`` (run 40, built at
-``a9ff81f``), written by ``flow/picture.tcl``.
+``flow/report_place.tcl``, and ``eoc_partition_final.png`` and ``eoc_top_final.png`` (run 46 at ``fa2c026``,
+the same databases as run 45 at ``cb03ce4``), written by ``flow/picture.tcl``.

@@ -11,68 +11,77 @@ generator, hit counters and an APB3 register slave.
 ![routed top](runs/eoc_top_final.png)
 
 *The routed top (10,000 x 880.74 um) with its four partitions (2,480 x 635.04 um each) as abstracts and the
-two output buffer banks at the centre of the south edge, from the sign-off run 40 (commit a9ff81f).
-`runs/eoc_partition_final.png` shows the routed partition of the same run.*
+two output buffer banks at the centre of the south edge, from the release run 46 (commit fa2c026), whose
+final databases are byte for byte those of run 45 (commit cb03ce4; the GDS files differ only in their
+date records). `runs/eoc_partition_final.png` shows the
+routed partition of the same run.*
 
 **Status: the partition is signed off, the top is not.** `make signoff` ran from a fresh clone with an
-empty build folder and 8 threads (run 38, started at commit ebafdef and moved forward to a101363 before
-the top's ECO stage, the only stage that the later commits changed). The partition ended in SIGNOFF PASS
-(30 checks, DRC and LVS included). The top's sign-off stopped at its first failure in that run: ten supply
-pins of the new trunk balance stages were on no net, because `global_connect` skips dont_touch cells. After
-the fix the same clone ran `make signoff` again at commit a9ff81f (run 40), which rebuilt the top from its
-ECO stage and ran every step again. Its partition passed again; its top sign-off failed `slack` only on
-the pending row for setup, written for run 24's -0.020 ns, under which nothing failed any more, and was
-stopped. With that row removed (commit ceed2a6), the top's sign-off of run 40's databases (run 41) ended
-in `SIGNOFF OPEN eoc_top (not signed off): 29 passed; open: electrical, goals`, DRC and LVS included.
-`make signoff` itself ended with the flat timing step failed (below).
+empty build folder and 8 threads on one commit from start to end, twice: run 45 at cb03ce4 and run 46 at
+the release commit fa2c026, which differs from cb03ce4 only in the recorded sign-off figures
+(`runs/signoff.csv`), the pending list and documents. The partition ends in SIGNOFF PASS (30 checks, DRC and
+LVS included). The top ends in SIGNOFF OPEN: 30 checks pass, DRC, LVS, slack, capacitance and IR included,
+and the only failure is the outline goal, listed in `signoff/pending`. Every project step of `make
+signoff` passes at both levels: the flat timing of the hierarchy in every mode and corner, scan shift,
+four-state, floorplan (with the top strip's utilization open under the pending list) and the cell audit.
+Run 45's top sign-off failed its `record` check only, because `runs/signoff.csv` still held the figures
+of the design before this pass (run 45's wire length came out 2.05% below the recorded one, and its
+excepted endpoints two above); the figures were recorded from run 45, and run 46 repeated the whole run on
+the commit that holds them.
 
-The top's remaining misses are listed in `signoff/pending` with their figures and causes: the
-capacitance limit at two far-leaf clock nets (375.6 and 356.8 fF against 300 fF), the top strip's
-utilization (24.3% against 54%) and the outline goal derived from it, which no floorplan with a band one
-output buffer bank high can meet (DR-12, doc/plan.rst). The project's flat timing of the hierarchy passes
-hold in both modes and fails setup in functional mode by 0.184 ns at the north column inputs, which
-sign-off against the partition's views passes; the cause is in `signoff/pending` and the distance between
-the two analyses in `doc/integration.rst`. The RTL is frozen at commit 64d891b and did not change in this
-pass. The bench gained directed sections for the surviving mutants (runs/mutants.rst); they were set aside
-for the sign-off run, whose recorded figures are those of the earlier bench, and come back after it.
+The top's remaining misses follow from its floorplan: the top strip's utilization (24.2% against 54%) and
+the outline goal derived from it, which no floorplan with a band one output buffer bank high can meet
+(DR-12, doc/plan.rst). The RTL is frozen at commit 64d891b and did not change.
 
-The hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlists with and without supplies,
-SPEF per corner and SDC per mode for both levels) were written from the databases of run 40, built at
-a9ff81f, and listed in `build/handoff/index.csv` at commit 9fbdec1 with the sha256 of every view and
-database. The pin order files `doc/pins/*.csv` come from the same top database (`make pin-orders`).
-
-Release 1.0 was not made: the top is not signed off, no `make signoff` ran from an empty build folder on
-one commit from start to end, and `signoff run --release` was not run.
+Release 1.0 is commit fa2c026 (see `Release 1.0` below). Its hand-off views (`make handoff`: GDS, LEF,
+Liberty per corner, netlists with and without supplies, SPEF per corner and SDC per mode for both levels)
+were written in the release run's checkout from its databases and are listed in `build/handoff/index.csv`
+with the sha256 of every view and database. The pin order files `doc/pins/*.csv` come from the same top
+database (`make pin-orders`, unchanged since run 40).
 
 ## Targets and results
 
 Figures come from the run and commit named in the last column; the runs are in `runs/README.rst`, this
-pass in `runs/third_pass.rst`. Sign-off figures are those of `signoff run`, with parasitics extracted from
-the routed layout.
+pass in `runs/fourth_pass.rst`. Sign-off figures are those of `signoff run`, with parasitics extracted from
+the routed layout. Runs 45 (cb03ce4) and 46 (fa2c026) built the same databases.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| readout clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.139 ns; top +0.020 ns | partition runs 38 (ebafdef) and 40 (a9ff81f); top run 41 (ceed2a6, databases of run 40) |
-| hold at the fast corner (1.32 V, -40 C) and every other corner | slack >= 0 | partition +0.037 ns; top +0.040 ns | same runs |
-| flat timing of the top with the partitions' netlists | slack >= 0 in every mode and corner | func fast +0.024 ns, scan shift fast +0.024 ns and slow +4.448 ns pass; func slow -0.184 ns at 82 north column inputs (listed, cause in signoff/pending) | `scripts/flat_timing.tcl`, run 40 (a9ff81f) |
-| capacitance | <= 300 fF | partition passes; top 2 pins over, worst 375.6 fF on two far-leaf clock nets (listed) | runs 40 and 41 |
-| pixels per cycle | >= 1004 | 1009 | bench workload, run 40 (a9ff81f) |
-| output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, run 40 |
-| latency, capture to first output word | <= 20 cycles | 16 | bench latency, run 40 |
-| partition cells | about 18,000 | 17,188 synthesized (BARREL_DEPTH 12), 26,267 placed | sign-off, run 40 |
-| top cells | about 11,000 | 7,541 own synthesized, 18,029 placed with the 1,488 north strip buffers | sign-off and `make cell-breakdown`, run 40 |
-| utilization, partition | 52% | 51.0% routed | `scripts/check_floorplan.tcl`, run 40 |
-| utilization, top strip | 54% | 24.3% routed; 35.6% is the bound of this floorplan (listed, DR-12) | `scripts/check_floorplan.tcl`, run 40 |
-| die area | partition <= 1,575,000 um2; top <= 7,490,000 um2 | partition 1,574,899 um2; top 8,807,400 um2 (listed, DR-12) | sign-off goals, runs 40 and 41 |
-| channels between partitions | <= 20 um | 20 um | `scripts/check_floorplan.tcl`, run 40 |
-| static IR drop | <= 1.5% per level | partition 0.084% (VDD); top 1.28% from the 20 south feed points | sign-off ir, runs 40 and 41 |
-| power on the sustained workload | reported | partition 12.31 mW; top with its partitions 68.90 mW | sign-off power, runs 40 and 41 |
-| clock spread of the registers (slow / fast) | reported | partition 0.246 / 0.135 ns; top 1.108 / 0.478 ns, partition clk pins 0.181 ns apart (slow) | `make clock-report`, run 40 |
-| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | `scripts/audit_cells.tcl`, run 40 |
-| scan shift through every chain, selects low | pass | pass at both levels | `scripts/scan_shift.py`, run 40 |
-| four-state run after reset | no unknown output | pass | `scripts/four_state.sh`, run 40 |
-| bench, coverage, mutants | pass | 12 runs pass; lines and branches 100%; mutants 86.7% (partition) and 100% (top) at run 40's bench, 96.7% and 100% with the bench of 8ac09cf (runs/mutants.rst) | sign-off, run 40; `--only` runs after it |
-| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top SIGNOFF OPEN, open: capacitance at two clock nets and the outline goal (listed); every other check passes, DRC and LVS included | runs 38, 40 and 41 |
+| readout clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.109 ns; top +0.150 ns | runs 45 and 46 (cb03ce4, fa2c026) |
+| hold at the fast corner (1.32 V, -40 C) and every other corner | slack >= 0 | partition +0.040 ns; top +0.055 ns | same runs |
+| flat timing of the top with the partitions' netlists | slack >= 0 in every mode and corner | func slow +0.150 ns, func fast +0.004 ns, scan shift fast +0.004 ns, scan shift slow +4.208 ns | `scripts/flat_timing.tcl`, runs 45 and 46 |
+| capacitance | <= 300 fF | both levels pass | sign-off, runs 45 and 46 |
+| pixels per cycle | >= 1004 | 1009 | bench workload, runs 45 and 46 |
+| output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, runs 45 and 46 |
+| latency, capture to first output word | <= 20 cycles | 16 | bench latency, runs 45 and 46 |
+| partition cells | about 18,000 | 17,188 synthesized (BARREL_DEPTH 12), 26,147 placed | sign-off, runs 45 and 46 |
+| top cells | about 11,000 | 7,541 own synthesized, 17,021 placed with the 1,488 north strip buffers | sign-off and `make cell-breakdown`, run 45 |
+| utilization, partition | 52% | 50.9% routed | `scripts/check_floorplan.tcl`, runs 45 and 46 |
+| utilization, top strip | 54% | 24.2% routed; 35.4% is the bound of this floorplan (listed, DR-12) | `scripts/check_floorplan.tcl`, runs 45 and 46 |
+| die area | partition <= 1,575,000 um2; top <= 7,490,000 um2 | partition 1,574,899 um2; top 8,807,400 um2 (listed, DR-12) | sign-off goals, runs 45 and 46 |
+| channels between partitions | <= 20 um | 20 um | `scripts/check_floorplan.tcl`, runs 45 and 46 |
+| static IR drop | <= 1.5% per level | partition 0.073% (VDD); top 1.30% from the 20 south feed points | sign-off ir, runs 45 and 46 |
+| power on the sustained workload | reported | partition 12.46 mW; top with its partitions 70.97 mW | sign-off power, runs 45 and 46 |
+| clock spread of the registers (slow / fast) | reported | partition 0.292 / 0.130 ns; top 0.743 / 0.329 ns, partition clk pins 0.062 ns apart (slow) | `make clock-report`, runs 45 and 46 |
+| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | `scripts/audit_cells.tcl`, runs 45 and 46 |
+| scan shift through every chain, selects low | pass | pass at both levels | `scripts/scan_shift.py`, runs 45 and 46 |
+| four-state run after reset | no unknown output | pass | `scripts/four_state.sh`, runs 45 and 46 |
+| bench, coverage, mutants | pass | bench runs pass; lines and branches 100%; mutants 96.7% (partition) and 100% (top) | sign-off, runs 45 and 46 |
+| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top SIGNOFF OPEN, open: the outline goal (listed); every other check passes, DRC and LVS included | run 46 |
+
+## Release 1.0
+
+Release 1.0 is commit fa2c026, tagged `v1.0`. On it, in a fresh clone with an empty build folder:
+
+1. `make NUM_THREADS=8 SIGNOFF_JOBS=2 signoff` (run 46, 8,826 s): partition SIGNOFF PASS, top SIGNOFF OPEN
+   (outline goal), every project step passed ("signoff: every step passed", exit 0).
+2. `make NUM_THREADS=4 ABSTRACT_SOURCE=9_final handoff`: the views of both levels and their index.
+3. `signoff run signoff/NAME.toml --release --out build/release/NAME` on each level: `eoc_partition`
+   SIGNOFF PASS; `eoc_top` SIGNOFF FAIL on `goals` (the outline, DR-12), since the release bars allow
+   no open item. The verdicts and their excerpts are in `runs/fourth_pass.rst`.
+
+The top is therefore released with its outline goal and the top strip's utilization open, as the
+pending list states, and is not signed off.
 
 ## Running it
 
@@ -88,8 +97,8 @@ It runs `signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,muta
 partition and checks it (`scripts/check_placed.sh`, `scripts/check_floorplan.tcl`), runs
 `signoff run --early` on the placed partition and the synthesized top, and runs the reset injection
 bench. From an empty build folder it
-took 20.9 minutes from a fresh clone with an empty HOME at commit 8ac09cf, while sign-off runs shared the
-machine (12.7 minutes alone at 735598c). These are partial runs: the design counts as signed off
+took 21.0 minutes from a fresh clone with an empty HOME at commit 53d8fdb, while a `make signoff` run shared
+the machine (12.7 minutes alone at 735598c). These are partial runs: the design counts as signed off
 only when a full `signoff run` of each level ends in SIGNOFF PASS and the project's own scripts pass.
 
 Other targets:
