@@ -97,8 +97,8 @@ It runs `signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,muta
 partition and checks it (`scripts/check_placed.sh`, `scripts/check_floorplan.tcl`), runs
 `signoff run --early` on the placed partition and the synthesized top, and runs the reset injection
 bench. From an empty build folder it
-took 21.0 minutes from a fresh clone with an empty HOME at commit 53d8fdb, while a `make signoff` run shared
-the machine (12.7 minutes alone at 735598c). These are partial runs: the design counts as signed off
+took 20.9 minutes from a fresh clone with an empty HOME at commit 5bd9faa (20.0 minutes at the release
+commit fa2c026, both while other runs shared the machine; 12.7 minutes alone at 735598c). These are partial runs: the design counts as signed off
 only when a full `signoff run` of each level ends in SIGNOFF PASS and the project's own scripts pass.
 
 Other targets:
