@@ -150,6 +150,7 @@ $(FOUR_STATE_DIR)/four_state.rpt: $(FOUR_STATE_DIR)/four_state.stamp
 -include flow/signoff.mk
 -include model/murphi/model.mk
 -include flow/ci.mk
+-include flow/partition_stream.mk
 -include flow/handoff.mk
 -include flow/pins.mk
 -include flow/breakdown.mk

@@ -8,7 +8,8 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_STEP_DIR := $(SIGNOFF_DIR)/steps
 SIGNOFF_JOBS ?= 2
 SIGNOFF_STEPS := signoff-partition signoff-top scan-shift-partition scan-shift-top four-state-step \
-  flat-timing-step clock-report-step floorplan-partition floorplan-top audit-partition audit-top
+  flat-timing-step clock-report-step floorplan-partition floorplan-top audit-partition audit-top \
+  partition-stream-step
 
 # $(1) step name, $(2) command; the log and a .pass or .fail marker go to the step folder
 define signoff_step
@@ -44,6 +45,9 @@ scan-shift-top: signoff-top-build
 
 four-state-step:
 	$(call signoff_step,$@,$(MAKE) four-state)
+
+partition-stream-step:
+	$(call signoff_step,$@,$(MAKE) partition-stream)
 
 flat-timing-step: signoff-top-build
 	$(call signoff_step,$@,$(MAKE) -k flat-timing)

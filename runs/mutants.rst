@@ -100,7 +100,25 @@ Partition, default draw, survivor 15
    type bits of headers and end words (End-of-column readout periphery, Top), so the bit reaches no port
    and no register of ``eoc_top``. It does change ``stream_data_o`` of the partition, which is why the
    proof does not call it equivalent. The testbench may not reach inside the design, so only a bench with
-   ``eoc_partition`` as its top could see it. None was written.
+   ``eoc_partition`` as its top can see it.
+
+   That check is ``make partition-stream`` (``tb_partition/run.sh``). It builds the partition alone in
+   Verilator with the kit's SRAM and cell models and drives it only through its ports. Its matrix follows
+   the matrix protocol of the Interface specification, and its receive buffer returns one
+   ``stream_credit_i`` pulse per word freed and stalls at random. Every stream word is checked against the
+   word formats of the specification (type, the sub-matrix field and bit 27 at 0, the zero fields of
+   headers and end words, the stamp of every word). The check also requires a header and an end word for
+   every window in stamp order, empty windows included, never more than ``STREAM_CREDITS`` words
+   outstanding, exactly ``STREAM_CREDITS`` words after a reset with no credit returned, and the hit words of
+   every fired and unmasked column equal to the pixels that the testbench stored, in ascending column and
+   zone within each quarter. The script also builds a copy of the RTL with bank 0's ``read_data_q[28]``
+   held at 1 and passes only when the RTL passes and the copy fails. At commit 2e865ba the RTL gave
+   ``PARTITION STREAM PASS`` over 16,498 cycles, 896 windows and 8,073 hit words (seeds 1 to 40 pass), and
+   the mutant gave ``PARTITION STREAM FAIL`` at the first window header (``header 50000000: bits [29:27]
+   not 0``, cycle 32). The script ended in ``PARTITION STREAM CHECK PASS`` after 19 s. A copy with the bit
+   forced where the register is loaded also failed at cycle 32. The check does not see ``hold_o`` rise
+   (the runs never reach the threshold), the cycle at which ``hit_words_o`` is loaded, or X values, since
+   Verilator is two-state. It runs in CI and in ``make signoff``.
 
 Partition, second draw, survivor 93
    The data gate of column queue entry 2, quarter 3, also opens for a masked capture. A masked capture and
