@@ -247,7 +247,8 @@ beside the top's build and the top's beside the top's sign-off::
 The release bars allow no open item, so the outline goal fails the top's release run, as the pending list
 says it is open. Both release runs note that the kit's extra DRC rules were not run ("this is a release of
 over 10,000 cells"): their DRC ran 590 KLayout rules, where the sign-off runs of ``make signoff`` ran 862
-(the top's took 5,524 s in run 45). The commit is tagged ``v1.0`` in the repository.
+(the top's took 5,524 s in run 45). Release 1.0 is named by its commit, fa2c026; the repository holds
+no tag for it.
 
 Before and after
 ----------------

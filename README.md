@@ -71,7 +71,7 @@ the routed layout. Runs 45 (cb03ce4) and 46 (fa2c026) built the same databases.
 
 ## Release 1.0
 
-Release 1.0 is commit fa2c026, tagged `v1.0`. On it, in a fresh clone with an empty build folder:
+Release 1.0 is commit fa2c026. On it, in a fresh clone with an empty build folder:
 
 1. `make NUM_THREADS=8 SIGNOFF_JOBS=2 signoff` (run 46, 8,826 s): partition SIGNOFF PASS, top SIGNOFF OPEN
    (outline goal), every project step passed ("signoff: every step passed", exit 0).
