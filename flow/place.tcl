@@ -25,6 +25,9 @@ puts [format "cells %.0f um2 in %.0f um2 of rows (%.1f%%), placement density %.2
   $cell_area $free_area [expr {100 * $cell_area / $free_area}] $density]
 
 global_placement -timing_driven -routability_driven -density $density
+if {$level eq "eoc_top"} {
+  source flow/top/bank_registers.tcl
+}
 
 # ports, electrical repair and ties
 estimate_parasitics -placement
@@ -72,6 +75,9 @@ foreach inst [$block getInsts] {
       error "tie cell [$inst getName] still drives [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}] loads on [$net getName]"
     }
   }
+}
+if {$level eq "eoc_top"} {
+  source flow/top/bank_ties.tcl
 }
 
 # the scan outputs were joined to their chains' last flops after buffer_ports, and a port driven by a

@@ -64,11 +64,15 @@ $(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth_first_stages.txt &: $(TOP_DIR)/1_synth.s
 	  CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) SYNTH_BLACKBOXES=$(PARTITION) yosys -c flow/synth.tcl)
 	@cat $(TOP_DIR)/1_synth.rpt
 
+# rows of the band above the output buffer banks, the last of them left empty (doc/plan.rst, Top band)
+TOP_ROWS_ABOVE_BANKS ?= 3
+
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v flow/top/floorplan.tcl $(TOP_PLACE_INPUTS) FORCE
-	$(call content_stamp)
+	$(call content_stamp,$(TOP_ROWS_ABOVE_BANKS))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
-	$(call run_logged,$(TOP_DIR)/2_floorplan.log,$(TOP_PLACE_ENV) $(OPENROAD) flow/top/floorplan.tcl)
+	$(call run_logged,$(TOP_DIR)/2_floorplan.log,$(TOP_PLACE_ENV) ROWS_ABOVE_BANKS=$(TOP_ROWS_ABOVE_BANKS) \
+	  $(OPENROAD) flow/top/floorplan.tcl)
 
 $(TOP_DIR)/3_scan.stamp: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/1_synth_first_stages.txt flow/scan_replace.tcl \
   $(TOP_PLACE_INPUTS) FORCE
@@ -91,7 +95,7 @@ TOP_PLACE_DENSITY := 0.6
 TOP_MAX_WIRE_LENGTH := 1000
 
 $(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_pdn.odb $(TOP_DIR)/1_synth_first_stages.txt flow/place.tcl \
-  flow/scan_stitch.tcl $(TOP_PLACE_INPUTS) FORCE
+  flow/scan_stitch.tcl flow/top/bank_registers.tcl flow/top/bank_ties.tcl $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp,$(TOP_PLACE_DENSITY) $(TOP_MAX_WIRE_LENGTH))
 
 $(TOP_DIR)/5_place.odb $(TOP_DIR)/scan_chains.txt &: $(TOP_DIR)/5_place.stamp

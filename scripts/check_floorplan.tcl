@@ -287,13 +287,54 @@ if {$level eq "eoc_partition"} {
   result north_strip [expr {[llength $unbuffered] == 0}] \
     "each north port meets one buffer in the strip above the partitions; wrong: [llength $unbuffered] [lrange $unbuffered 0 4]"
 
-  # output buffer banks at the centre of the south edge
-  set centre_ok [expr {[llength $banks] == 2}]
-  if {$centre_ok} {
-    set middle [to_um [expr {([[[lindex $banks 0] getBBox] xMin] + [[[lindex $banks 1] getBBox] xMax]) / 2}]]
-    set centre_ok [expr {abs($middle - $die_width / 2) < 100.0}]
+  # output buffer banks at the two ends of the south edge
+  set ends_ok [expr {[llength $banks] == 2}]
+  if {$ends_ok} {
+    set boxes [lsort -integer -index 0 [lmap inst $banks {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
+    set site [[lindex [$block getRows] 0] getSite]
+    set ends_ok [expr {[lindex $boxes 0 0] == [$core xMin] && [$core xMax] - [lindex $boxes 1 1] >= 0
+                       && [$core xMax] - [lindex $boxes 1 1] < [$site getWidth]}]
   }
-  result output_buffer $centre_ok "output buffer banks centred on the south edge"
+  result output_buffer $ends_ok "output buffer banks flush with the core's west and east edges"
+
+  # IR drop sources on the TopMetal2 straps of their nets
+  # The TopMetal2 pattern is set from the north strip, so a change of the band's height moves every
+  # strap, and a source that sign-off finds on no wire of its net stops the IR drop check.
+  set config signoff/eoc_top.toml
+  set handle [open $config r]
+  set text [read $handle]
+  close $handle
+  set off_strap {}
+  set source_count 0
+  foreach net_name {VDD VSS} {
+    if {![regexp "sources\\.$net_name = \\\[(.*?)\n\\\]" $text -> list]} {
+      error "no sources.$net_name in $config"
+    }
+    set boxes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+          lappend boxes $box
+        }
+      }
+    }
+    foreach {match layer x y} [regexp -all -inline {\["(\w+)", ([0-9.]+), ([0-9.]+)\]} $list] {
+      incr source_count
+      set on 0
+      foreach box $boxes {
+        if {$layer eq "TopMetal2" && $x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax]
+            && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+          set on 1
+          break
+        }
+      }
+      if {!$on} {
+        lappend off_strap "$net_name ($x, $y)"
+      }
+    }
+  }
+  result power_sources [expr {$source_count > 0 && [llength $off_strap] == 0}] \
+    "IR drop sources of $config on a TopMetal2 strap of their net: $source_count read, off a strap [llength $off_strap] [lrange $off_strap 0 3]"
   result clock_pin [expr {[dict exists $port_x clk] && abs([dict get $port_x clk] - $die_width / 2) < 100.0}] \
     "clk at [dict get $port_x clk] um, centre of the south edge"
   set top_layer_limit TopMetal1

@@ -22,48 +22,48 @@ lib = { slow = "build/eoc_partition/abstract/eoc_partition_slow.lib", typical = 
 # feed points: the supply pad pairs of the pad ring, on the southernmost TopMetal2 straps (integration notes)
 [power]
 sources.VDD = [
-  ["TopMetal2", 250.0, 45.57],
-  ["TopMetal2", 750.0, 45.57],
-  ["TopMetal2", 1250.0, 45.57],
-  ["TopMetal2", 1750.0, 45.57],
-  ["TopMetal2", 2250.0, 45.57],
-  ["TopMetal2", 2750.0, 45.57],
-  ["TopMetal2", 3250.0, 45.57],
-  ["TopMetal2", 3750.0, 45.57],
-  ["TopMetal2", 4250.0, 45.57],
-  ["TopMetal2", 4750.0, 45.57],
-  ["TopMetal2", 5250.0, 45.57],
-  ["TopMetal2", 5750.0, 45.57],
-  ["TopMetal2", 6250.0, 45.57],
-  ["TopMetal2", 6750.0, 45.57],
-  ["TopMetal2", 7250.0, 45.57],
-  ["TopMetal2", 7750.0, 45.57],
-  ["TopMetal2", 8250.0, 45.57],
-  ["TopMetal2", 8750.0, 45.57],
-  ["TopMetal2", 9250.0, 45.57],
-  ["TopMetal2", 9750.0, 45.57],
+  ["TopMetal2", 250.0, 56.91],
+  ["TopMetal2", 750.0, 56.91],
+  ["TopMetal2", 1250.0, 56.91],
+  ["TopMetal2", 1750.0, 56.91],
+  ["TopMetal2", 2250.0, 56.91],
+  ["TopMetal2", 2750.0, 56.91],
+  ["TopMetal2", 3250.0, 56.91],
+  ["TopMetal2", 3750.0, 56.91],
+  ["TopMetal2", 4250.0, 56.91],
+  ["TopMetal2", 4750.0, 56.91],
+  ["TopMetal2", 5250.0, 56.91],
+  ["TopMetal2", 5750.0, 56.91],
+  ["TopMetal2", 6250.0, 56.91],
+  ["TopMetal2", 6750.0, 56.91],
+  ["TopMetal2", 7250.0, 56.91],
+  ["TopMetal2", 7750.0, 56.91],
+  ["TopMetal2", 8250.0, 56.91],
+  ["TopMetal2", 8750.0, 56.91],
+  ["TopMetal2", 9250.0, 56.91],
+  ["TopMetal2", 9750.0, 56.91],
 ]
 sources.VSS = [
-  ["TopMetal2", 250.0, 41.37],
-  ["TopMetal2", 750.0, 41.37],
-  ["TopMetal2", 1250.0, 41.37],
-  ["TopMetal2", 1750.0, 41.37],
-  ["TopMetal2", 2250.0, 41.37],
-  ["TopMetal2", 2750.0, 41.37],
-  ["TopMetal2", 3250.0, 41.37],
-  ["TopMetal2", 3750.0, 41.37],
-  ["TopMetal2", 4250.0, 41.37],
-  ["TopMetal2", 4750.0, 41.37],
-  ["TopMetal2", 5250.0, 41.37],
-  ["TopMetal2", 5750.0, 41.37],
-  ["TopMetal2", 6250.0, 41.37],
-  ["TopMetal2", 6750.0, 41.37],
-  ["TopMetal2", 7250.0, 41.37],
-  ["TopMetal2", 7750.0, 41.37],
-  ["TopMetal2", 8250.0, 41.37],
-  ["TopMetal2", 8750.0, 41.37],
-  ["TopMetal2", 9250.0, 41.37],
-  ["TopMetal2", 9750.0, 41.37],
+  ["TopMetal2", 250.0, 52.71],
+  ["TopMetal2", 750.0, 52.71],
+  ["TopMetal2", 1250.0, 52.71],
+  ["TopMetal2", 1750.0, 52.71],
+  ["TopMetal2", 2250.0, 52.71],
+  ["TopMetal2", 2750.0, 52.71],
+  ["TopMetal2", 3250.0, 52.71],
+  ["TopMetal2", 3750.0, 52.71],
+  ["TopMetal2", 4250.0, 52.71],
+  ["TopMetal2", 4750.0, 52.71],
+  ["TopMetal2", 5250.0, 52.71],
+  ["TopMetal2", 5750.0, 52.71],
+  ["TopMetal2", 6250.0, 52.71],
+  ["TopMetal2", 6750.0, 52.71],
+  ["TopMetal2", 7250.0, 52.71],
+  ["TopMetal2", 7750.0, 52.71],
+  ["TopMetal2", 8250.0, 52.71],
+  ["TopMetal2", 8750.0, 52.71],
+  ["TopMetal2", 9250.0, 52.71],
+  ["TopMetal2", 9750.0, 52.71],
 ]
 
 [[mode]]

@@ -62,13 +62,13 @@ if {$channel < 0 || $channel > [to_dbu 20]} {
 }
 
 # band: the output buffer banks, their halo and the rows above them
-# The banks block Metal1 to Metal4 over 1.4 mm at the centre, where the masks, the streams and the
-# formatter buses cross east-west. With three rows above the banks global routing overflowed there
-# (about 13,000 gcell overflows with eight rows, 900 with sixteen, none to speak of with twenty).
+# The last of the rows above the banks is removed below, so with three of them the banks keep two rows
+# for their read data registers, tie cells and hold buffers. With one such row global routing
+# overflowed and the tree stage missed setup by up to 2.3 ns (runs/fifth_pass.rst).
 set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
 set bank_halo [to_dbu 10]
-set rows_above_banks 20
+set rows_above_banks $::env(ROWS_ABOVE_BANKS)
 set strip_rows 3
 set band_rows [expr {($bank_height + $bank_halo + $row_height - 1) / $row_height + $rows_above_banks}]
 set band_height [expr {$band_rows * $row_height}]
@@ -102,9 +102,12 @@ dict for {index inst} $partitions {
   place_macro -macro_name [$inst getName] -location [list [to_microns $x] [to_microns $partition_y]] -orientation R0 -exact
 }
 
-# output buffer banks at the centre of the south edge, pins facing north, clk between them
-set bank_west_x [expr {$die_width / 2 - $bank_halo - $bank_width}]
-set bank_east_x [expr {$die_width / 2 + $bank_halo}]
+# output buffer banks at the two ends of the band, pins facing north
+# Nothing but their own buses reaches a bank at the end of the band, so the streams, the configuration
+# and the formatter's output run east-west through the band's middle with no macro to cross.
+set core [$block getCoreArea]
+set bank_west_x [$core xMin]
+set bank_east_x [expr {(([$core xMax] - $bank_width) / $site_width) * $site_width}]
 foreach inst $banks x [list $bank_west_x $bank_east_x] {
   place_macro -macro_name [$inst getName] -location [list [to_microns $x] [to_microns $core_margin]] -orientation MX -exact
 }
@@ -117,8 +120,9 @@ foreach inst [concat [dict values $partitions] $banks] {
 # their south edge overlapped their obstructions (four shorts at sign-off), and the grid generator cut
 # that VDD rail under each partition, which left the cells of the last row fed only from the channels
 # (7.95% VDD drop in run 18).
-set keepout_x0 [expr {$bank_west_x - $bank_halo}]
-set keepout_x1 [expr {$bank_east_x + $bank_width + $bank_halo}]
+set keepouts [list \
+  [list [$core xMin] [expr {$bank_west_x + $bank_width + $bank_halo}]] \
+  [list [expr {$bank_east_x - $bank_halo}] [$core xMax]]]
 set keepout_y1 [expr {$core_margin + $bank_height + $bank_halo}]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -132,14 +136,11 @@ foreach row [$block getRows] {
   }
   set name [$row getName]
   set orient [$row getOrient]
-  set x0 [$box xMin]
-  set x1 [$box xMax]
+  set x0 [expr {[lindex $keepouts 0 1] + $site_width - 1}]
+  set x0 [expr {($x0 / $site_width) * $site_width}]
+  set x1 [expr {([lindex $keepouts 1 0] / $site_width) * $site_width}]
   odb::dbRow_destroy $row
-  set west_sites [expr {($keepout_x0 - $x0) / $site_width}]
-  set east_x [expr {(($keepout_x1 - $x0 + $site_width - 1) / $site_width) * $site_width + $x0}]
-  set east_sites [expr {($x1 - $east_x) / $site_width}]
-  odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
-  odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL [expr {($x1 - $x0) / $site_width}] $site_width
 }
 
 # rows along the bank pin edges are left to the SRAM hold buffers
@@ -265,22 +266,28 @@ proc place_south {names x step} {
 
 foreach entry $partition_south_ports {
   lassign $entry bterm x
-  if {$x > $keepout_x0 && $x < $keepout_x1} {
-    error "[$bterm getName] falls over the output buffer banks"
+  foreach keepout $keepouts {
+    if {$x > [lindex $keepout 0] && $x < [lindex $keepout 1]} {
+      error "[$bterm getName] falls over an output buffer bank"
+    }
   }
   place_south [list [$bterm getName]] $x 0
 }
 
-place_south clk [expr {($die_width / 2 / $pin_pitch) * $pin_pitch}] 0
+# The serializer and APB groups meet the formatter and the register slave at the band's centre, on
+# either side of clk.
+set centre_x [expr {($die_width / 2 / $pin_pitch) * $pin_pitch}]
+set group_gap [to_dbu 20]
+place_south clk $centre_x 0
 set east_ports [ports ser_data_o* ser_valid_o ser_ready_i rst_n window_strobe_i]
-place_south $east_ports [expr {($keepout_x1 / $pin_pitch + 1) * $pin_pitch}] $pin_pitch
+place_south $east_ports [expr {$centre_x + (($group_gap / $pin_pitch) + 1) * $pin_pitch}] $pin_pitch
 set west_ports [ports pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_en_i test_mode_i]
 foreach name [ports scan_in_i* scan_out_o*] {
   if {$name ni [dict values $used_x]} {
     lappend west_ports $name
   }
 }
-place_south $west_ports [expr {($keepout_x0 / $pin_pitch) * $pin_pitch}] [expr {-$pin_pitch}]
+place_south $west_ports [expr {$centre_x - (($group_gap / $pin_pitch) + 1) * $pin_pitch}] [expr {-$pin_pitch}]
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
