@@ -59,10 +59,11 @@ opt -purge
 # ABC's own delay figure leaves out the wires and the flops' overhead, and counts buffers that
 # floorplan removes: the placed sweeper path read 1.5 times that figure at global route (7.5 ns of
 # cells against 5.1). Given more than the logic budget (6.2 ns) over 1.5, ABC recovers area by
-# turning prefix trees into ripple chains, so its target is 55% of the period. At 55% the carry of the
-# top's 32-bit hit counters became such a chain, the top's worst path, on which repair_timing strung
-# 40 buffers in one run, so the top's target is 45% (0.48 ns more slack there, 0.2% more area).
-set abc_share [expr {$level eq "eoc_top" ? 0.45 : 0.55}]
+# turning prefix trees into ripple chains, so its target is 55% of the period. The top's 32-bit hit
+# and overflow counters became such chains, spread over the crowded centre of the band, and missed setup
+# by 0.43 ns after routing, so the top's target is 35%: on the netlist without wires the counters gain
+# 0.46 to 0.65 ns, for 0.6% more area.
+set abc_share [expr {$level eq "eoc_top" ? 0.35 : 0.55}]
 set abc_delay_ps [expr {round($abc_share * $::env(CLOCK_PERIOD_NS) * 1000)}]
 set constraints $build_dir/abc.constr
 set channel [open $constraints w]
