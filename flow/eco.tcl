@@ -1,13 +1,17 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage 8_route
+# ECO_SOURCE is the routed stage that the round starts from and ECO_TARGET the stage that it writes,
+# so that a second round can start from the first round's database and its extraction
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_route"}]
+set eco_target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "8_eco"}]
+load_stage $eco_source
 set block [ord::get_db_block]
 set started [clock seconds]
 
 # extracted parasitics
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/8_route_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_source}_$corner.spef
 }
 constrain_tree
 report_slack "routed"
@@ -50,7 +54,7 @@ proc changed_nets {} {
 proc restore_parasitics {} {
   suppress_message STA 1651
   foreach corner {slow fast} {
-    read_spef -corner $corner $::build_dir/8_route_$corner.spef
+    read_spef -corner $corner $::build_dir/${::eco_source}_$corner.spef
   }
   unsuppress_message STA 1651
   dict for {name net} [dict merge [changed_nets] $::lost_pin_nets] {
@@ -300,7 +304,9 @@ puts "electrical after repair: [sta::max_slew_violation_count] slew, [sta::max_c
 
 # partition trunk
 # repair_design also sets up the wire estimates that the balance needs for its new nets.
-if {$level eq "eoc_top"} {
+# The second round leaves the trunk as the first one balanced it: its delay stages stand in front of the
+# pin buffers, which the balance script does not take as a trunk branch (it stopped on a NULL there).
+if {$level eq "eoc_top" && $eco_source eq "8_route"} {
   source flow/top/trunk_balance.tcl
   report_slack "trunk balanced"
 }
@@ -384,22 +390,22 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $moved new, resized or moved cells, [dict size $nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $build_dir/8_eco_congestion.rpt
-set route_arguments [list -output_drc $build_dir/8_eco_drc.rpt -verbose 1]
+global_route -end_incremental -congestion_report_file $build_dir/${eco_target}_congestion.rpt
+set route_arguments [list -output_drc $build_dir/${eco_target}_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 puts "router markers after the first route: [drt::detailed_route_num_drvs]"
 
 # antennas
 set diode sg13g2_antennanp
 set antenna_rounds 0
-set antenna_nets [check_antennas -report_file $build_dir/8_eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/${eco_target}_antennas.rpt]
 puts "antenna violations after the first route: $antenna_nets nets"
 while {$antenna_nets > 0 && $antenna_rounds < 3} {
   incr antenna_rounds
   repair_antennas $diode -iterations 1
   check_placement -verbose
   detailed_route {*}$route_arguments
-  set antenna_nets [check_antennas -report_file $build_dir/8_eco_antennas.rpt]
+  set antenna_nets [check_antennas -report_file $build_dir/${eco_target}_antennas.rpt]
   puts "antenna violations after round $antenna_rounds: $antenna_nets nets"
 }
 
@@ -418,8 +424,8 @@ report_design_area
 puts "elapsed [expr {[clock seconds] - $started}] s"
 
 if {!$routed || $markers > 0 || $antenna_nets > 0} {
-  write_db $build_dir/8_eco_failed.odb
+  write_db $build_dir/${eco_target}_failed.odb
   error "the ECO route left $markers markers, $antenna_nets antenna nets and [expr {$routed ? "no" : "some"}]\
-    unrouted nets, see $build_dir/8_eco_failed.odb"
+    unrouted nets, see $build_dir/${eco_target}_failed.odb"
 }
-write_stage 8_eco
+write_stage $eco_target

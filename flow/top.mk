@@ -151,8 +151,13 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
 	@grep -E "^(router markers|antenna violations|routed:)" $(TOP_DIR)/8_route.log
 
 # timing and electrical ECO on the extracted parasitics of the detailed route (TOP_ECO=0 skips it)
+# The ECO times the nets that it changes on placement estimates, so its result is known only once
+# extracted: run 60's ECO left -0.281 ns so estimated, which extracted at -0.427 ns, and run 61's
+# -1.132 ns, which extracted at -0.601 ns. A second round (8_eco2) starts from the first round's
+# database and its extraction (TOP_ECO_ROUNDS=1 leaves it out).
 TOP_ECO ?= 1
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),8_eco,8_route)
+TOP_ECO_ROUNDS ?= 2
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 2,$(TOP_ECO_ROUNDS)),8_eco2,8_eco),8_route)
 TOP_ROUTE_SPEF := $(addprefix $(TOP_DIR)/8_route_,slow.spef fast.spef typ.spef)
 
 top-eco: $(TOP_DIR)/8_eco.odb
@@ -185,5 +190,23 @@ $(TOP_DIR)/9_final_gds.stamp: $(TOP_DIR)/9_final.def $(PARTITION_DIR)/9_final.gd
 $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final_gds.stamp
 	$(call run_logged,$(TOP_DIR)/9_final_gds.log,$(TOP_ENV) $(PYTHON_EXE) flow/gds.py)
 	@grep "^gds:" $(TOP_DIR)/9_final_gds.log
+
+# second ECO round on the extraction of the first
+TOP_ECO_SPEF := $(addprefix $(TOP_DIR)/8_eco_,slow.spef fast.spef typ.spef)
+
+$(TOP_DIR)/8_eco_extract.stamp: $(TOP_DIR)/8_eco.odb flow/extract.tcl flow/parasitics.tcl $(TOP_INPUTS) FORCE
+	$(call content_stamp)
+
+$(TOP_ECO_SPEF) &: $(TOP_DIR)/8_eco_extract.stamp
+	$(call run_logged,$(TOP_DIR)/8_eco_extract.log,$(TOP_ENV) ROUTE_STAGE=8_eco $(OPENROAD) flow/extract.tcl)
+	@grep -E "^extracted" $(TOP_DIR)/8_eco_extract.log
+
+$(TOP_DIR)/8_eco2.stamp: $(TOP_DIR)/8_eco.odb $(TOP_ECO_SPEF) flow/eco.tcl flow/top/trunk_balance.tcl $(TOP_INPUTS) FORCE
+	$(call content_stamp)
+
+$(TOP_DIR)/8_eco2.odb: $(TOP_DIR)/8_eco2.stamp
+	$(call run_logged,$(TOP_DIR)/8_eco2.log,$(TOP_ENV) ECO_SOURCE=8_eco ECO_TARGET=8_eco2 $(OPENROAD) flow/eco.tcl)
+	@grep -E "^(routed|electrical|setup repair|sizing|sized|hold repair|hold buffers|repaired|eco:|router markers|antenna violations|eco routed)" \
+	  $(TOP_DIR)/8_eco2.log
 
 .PHONY: top-groute top-route top-eco top-final top-gds

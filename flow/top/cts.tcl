@@ -297,6 +297,12 @@ estimate_parasitics -placement
 balance_register_tree sg13g2_buf_2 slow 0.13e-9
 detailed_placement
 estimate_parasitics -placement
+balance_early_registers sg13g2_buf_2 slow 0.13e-9
+detailed_placement
+estimate_parasitics -placement
+balance_early_registers sg13g2_buf_2 slow 0.13e-9
+detailed_placement
+estimate_parasitics -placement
 lassign [arrival_range [register_arrivals] slow] count low mean high
 puts [format "register tree balanced: %d sinks, min %s, mean %s, max %s ns (slow, before the trunk)" $count [ns $low] [ns $mean] [ns $high]]
 

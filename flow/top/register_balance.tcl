@@ -96,3 +96,55 @@ proc balance_register_tree {cell corner stage} {
     $added $cell]
   return $added
 }
+
+# Registers that stay early after the subtree stages share their leaf net with later registers, so no
+# node above them can be delayed alone. Run 61's tree kept them up to 0.76 ns early (min 4.083, max
+# 4.845 ns, slow), and a path from a late register of one receive buffer to an early one of another
+# missed setup by 0.60 ns on the extracted layout, 1.13 ns of it clock skew. Each group of registers on
+# one leaf net that needs the same number of stages gets a chain of them in front of its clock pins,
+# at the group's centre.
+proc balance_early_registers {cell corner stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set target 0.0
+  set sinks {}
+  dict for {pin corners} $arrivals {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [is_clock_node [$iterm getInst]]} continue
+    set arrival [dict get $corners $corner]
+    set target [expr {max($target, $arrival)}]
+    lappend sinks [list $iterm $arrival]
+  }
+  set groups [dict create]
+  foreach sink $sinks {
+    lassign $sink iterm arrival
+    set stages [expr {int(floor(($target - $arrival) / $stage))}]
+    if {$stages < 1} continue
+    dict lappend groups [list [[$iterm getNet] getName] $stages] $iterm
+  }
+  set added 0
+  set registers 0
+  dict for {key iterms} $groups {
+    set stages [lindex $key 1]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
+    set pins [lmap iterm $iterms {sta::find_pin [$iterm getName /]}]
+    for {set index 0} {$index < $stages} {incr index} {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkskew -net_name clknet_skew \
+        -location $location]
+      set pins [list [sta::find_pin "[get_full_name $buffer]/A"]]
+      incr added
+    }
+    incr registers [llength $iterms]
+  }
+  puts [format "early registers: %d of %d, latest %s ns (%s), %d stages of %s in %d groups" $registers \
+    [llength $sinks] [ns $target] $corner $added $cell [dict size $groups]]
+  return $added
+}
