@@ -316,6 +316,22 @@ restore_parasitics
 puts "electrical after split: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 report_slack "electrical repair"
 
+# hold, with buffers only
+# The reroute moved an SRAM data input's hold slack from +0.031 to -0.007 ns (extracted, fast), so the
+# margin is 0.06 ns. The top repairs hold before setup: repair_timing judges setup on wire-load models
+# on the extraction (EST-0027): in the second and third ECO rounds of run 66 a few hold buffers after
+# the setup repair and sizing took the top from +0.082 to -0.127 ns and from +0.069 to -0.281 ns on
+# the ECO's own estimate, on the hit counters. The setup repair and the sizing after it see them.
+set hold_margin 0.06
+proc repair_hold {} {
+  repair_timing -hold -hold_margin $::hold_margin -verbose
+  restore_parasitics
+  report_slack "hold repair"
+}
+if {$level eq "eoc_top"} {
+  repair_hold
+}
+
 # setup
 # The reroute of the changed nets moves slack by up to a few tens of ps, so setup is repaired to
 # 0.1 ns. Where repair_timing stops short of that, the worst path is sized by hand.
@@ -338,13 +354,9 @@ while {$sizing_passes < 10 && [size_up_worst_path $setup_margin] > 0} {
 }
 report_slack "sizing"
 
-# hold, with buffers only
-# The reroute moved an SRAM data input's hold slack from +0.031 to -0.007 ns (extracted, fast), so the
-# margin is 0.06 ns.
-set hold_margin 0.06
-repair_timing -hold -hold_margin $hold_margin -verbose
-restore_parasitics
-report_slack "hold repair"
+if {$level ne "eoc_top"} {
+  repair_hold
+}
 puts "hold buffers inserted by hand: [buffer_hold_endpoints $hold_margin]"
 restore_parasitics
 report_slack "repaired"

@@ -157,7 +157,11 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
 # database and its extraction (TOP_ECO_ROUNDS=1 leaves it out).
 TOP_ECO ?= 1
 TOP_ECO_ROUNDS ?= 2
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 2,$(TOP_ECO_ROUNDS)),8_eco2,8_eco),8_route)
+TOP_ECO_LAST := $(word $(TOP_ECO_ROUNDS),8_eco 8_eco2 8_eco3)
+ifeq ($(TOP_ECO_LAST),)
+$(error TOP_ECO_ROUNDS is 1, 2 or 3, not $(TOP_ECO_ROUNDS))
+endif
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_LAST),8_route)
 TOP_ROUTE_SPEF := $(addprefix $(TOP_DIR)/8_route_,slow.spef fast.spef typ.spef)
 
 top-eco: $(TOP_DIR)/8_eco.odb
@@ -191,22 +195,27 @@ $(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final_gds.stamp
 	$(call run_logged,$(TOP_DIR)/9_final_gds.log,$(TOP_ENV) $(PYTHON_EXE) flow/gds.py)
 	@grep "^gds:" $(TOP_DIR)/9_final_gds.log
 
-# second ECO round on the extraction of the first
-TOP_ECO_SPEF := $(addprefix $(TOP_DIR)/8_eco_,slow.spef fast.spef typ.spef)
+# later ECO rounds, each on the extraction of the one before: $(1) the round's stage, $(2) the stage
+# that it starts from
+define top_eco_round
+$(TOP_DIR)/$(2)_extract.stamp: $(TOP_DIR)/$(2).odb flow/extract.tcl flow/parasitics.tcl $(TOP_INPUTS) FORCE
+	$$(call content_stamp)
 
-$(TOP_DIR)/8_eco_extract.stamp: $(TOP_DIR)/8_eco.odb flow/extract.tcl flow/parasitics.tcl $(TOP_INPUTS) FORCE
-	$(call content_stamp)
+$(addprefix $(TOP_DIR)/$(2)_,slow.spef fast.spef typ.spef) &: $(TOP_DIR)/$(2)_extract.stamp
+	$$(call run_logged,$(TOP_DIR)/$(2)_extract.log,$$(TOP_ENV) ROUTE_STAGE=$(2) $$(OPENROAD) flow/extract.tcl)
+	@grep -E "^extracted" $(TOP_DIR)/$(2)_extract.log
 
-$(TOP_ECO_SPEF) &: $(TOP_DIR)/8_eco_extract.stamp
-	$(call run_logged,$(TOP_DIR)/8_eco_extract.log,$(TOP_ENV) ROUTE_STAGE=8_eco $(OPENROAD) flow/extract.tcl)
-	@grep -E "^extracted" $(TOP_DIR)/8_eco_extract.log
+$(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(2).odb $(addprefix $(TOP_DIR)/$(2)_,slow.spef fast.spef typ.spef) flow/eco.tcl \
+  flow/top/trunk_balance.tcl $(TOP_INPUTS) FORCE
+	$$(call content_stamp)
 
-$(TOP_DIR)/8_eco2.stamp: $(TOP_DIR)/8_eco.odb $(TOP_ECO_SPEF) flow/eco.tcl flow/top/trunk_balance.tcl $(TOP_INPUTS) FORCE
-	$(call content_stamp)
-
-$(TOP_DIR)/8_eco2.odb: $(TOP_DIR)/8_eco2.stamp
-	$(call run_logged,$(TOP_DIR)/8_eco2.log,$(TOP_ENV) ECO_SOURCE=8_eco ECO_TARGET=8_eco2 $(OPENROAD) flow/eco.tcl)
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
+	$$(call run_logged,$(TOP_DIR)/$(1).log,$$(TOP_ENV) ECO_SOURCE=$(2) ECO_TARGET=$(1) $$(OPENROAD) flow/eco.tcl)
 	@grep -E "^(routed|electrical|setup repair|sizing|sized|hold repair|hold buffers|repaired|eco:|router markers|antenna violations|eco routed)" \
-	  $(TOP_DIR)/8_eco2.log
+	  $(TOP_DIR)/$(1).log
+endef
+
+$(eval $(call top_eco_round,8_eco2,8_eco))
+$(eval $(call top_eco_round,8_eco3,8_eco2))
 
 .PHONY: top-groute top-route top-eco top-final top-gds
