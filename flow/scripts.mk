@@ -121,3 +121,25 @@ $(CLOCK_REPORT_DIR)/$(TOP).done: $(CLOCK_REPORT_DIR)/$(TOP).stamp
 	$(call clock_report,$(TOP),$(CLOCK_TOP_ENV))
 
 .PHONY: flat-timing abstract-distance clock-report
+
+# nets across the output buffer banks by group, and pictures of the band with its congestion
+BAND_DIR := build/band
+BAND_ODB ?= $(TOP_DIR)/5_place.odb
+
+band-crossing:
+	@mkdir -p $(BAND_DIR)
+	$(call run_logged,$(BAND_DIR)/crossing.log,env ODB=$(BAND_ODB) REPORT=$(BAND_DIR)/crossing.txt $(OPENROAD) scripts/band_crossing.tcl)
+	@cat $(BAND_DIR)/crossing.txt
+
+band-pictures:
+	@mkdir -p $(BAND_DIR)
+	$(call run_logged,$(BAND_DIR)/groute.log,env ODB=$(TOP_DIR)/7_groute.odb OUT=$(BAND_DIR)/groute $(OPENROAD_GUI) flow/band_picture.tcl)
+	$(call run_logged,$(BAND_DIR)/final.log,env ODB=$(TOP_DIR)/9_final.odb OUT=$(BAND_DIR)/final $(OPENROAD_GUI) flow/band_picture.tcl)
+
+# worst setup and hold slack into and out of each output buffer bank of the routed top
+bank-timing:
+	@mkdir -p $(BAND_DIR)
+	$(call run_logged,$(BAND_DIR)/bank_timing.log,$(TOP_ENV) $(OPENROAD) scripts/bank_timing.tcl)
+	@grep -A8 "^bank " $(BAND_DIR)/bank_timing.log
+
+.PHONY: band-crossing band-pictures bank-timing
