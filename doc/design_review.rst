@@ -227,3 +227,70 @@ design and who received only the requirements, the plan and the interface specif
      - ``+test=merge_stall`` (output-rate section: ``FIGURE backlog_words_per_cycle`` 1.0000; a final
        concentrator copy one cycle late per block end gave 0.7471, one cycle late per window 0.9260,
        and the workload figure read 1.0000 for both)
+
+Review of the top band
+======================
+
+For release 1.1 the output buffer banks moved from the centre of the south edge to its two ends, the
+south pins to the centre, and the rows above the banks from 20 to 3 (Top band in the specification). A
+reviewer who had no part in the change received the requirements, the changed specification and the
+flow scripts, and recomputed the floorplan, the bus timing and the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the specification, or reason for none
+     - covered by
+   * - DR-22
+     - The TopMetal2 pattern is set from the pair over the north strip. With 3 rows above the banks the
+       die is 64.26 um lower, the southernmost straps move from 41.37 and 45.57 um to 52.71 and 56.91 um,
+       and the 40 feed points of the sign-off configuration lie on no strap, so the IR drop check cannot
+       run.
+     - high
+     - The feed points moved to the new straps in the sign-off configuration, the interface
+       specification and the integration notes. The floorplan check reads the configuration and requires
+       every feed point on a TopMetal2 strap of its net.
+     - ``scripts/check_floorplan.tcl`` item ``power_sources`` (fails with 40 points off a strap on release
+       1.0's database, passes on run 60); sign-off ``ir`` in run 61
+   * - DR-23
+     - The build did not match the reviewed change: ``TOP_ROWS_ABOVE_BANKS`` defaulted to 20, the
+       specification held placeholders and a link to a missing section, and no run record existed.
+     - medium
+     - The default is 3, and the specification, the record (runs/fifth_pass.rst) and the figures come
+       from the runs that built it.
+     - run 61, ``make signoff`` from an empty build folder (floorplan log: die 10,000 x 816.48 um)
+   * - DR-24
+     - Three rows above the banks leave two rows of cells, because the band's last row is removed. Each
+       bank needs 32 read data registers (about 540 um of row), 46 tie cells (88 um), the last
+       repeaters of its buses and the hold buffers at its inputs, 69% to 100% of the 1,406 um of row
+       above it.
+     - medium
+     - The specification states the two rows. The count is measured on the routed top rather than
+       derived, and one row fewer failed in runs 54, 57 and 58.
+     - run 61, routed (``make signoff`` at ``4693c95``): the two rows above the west bank are 82.8% and
+       61.0% filled with cells, those above the east bank 82.8% and 61.8% (the read data registers and
+       tie cells, then buffers); run 68 on the current commit's flow: 85.4% and 59.2%, 83.4% and 64.8%
+   * - DR-25
+     - The SRAM clock tap takes the nearest ungated net of the register tree. With the read data
+       registers behind their clock gate at the formatter, no ungated net reached the banks, so a tap wire
+       of about 1.5 mm would be estimated near the 0.30 pF and 0.5952 ns pin limits, and an early tap
+       hurts hold where the bus is long.
+     - medium
+     - The clock gate of the read data registers stands at the middle of its bank
+       (``flow/top/bank_registers.tcl``), so the ungated tree reaches the bank. The taps of run 60 are
+       390, 42, 423 and 36 um from their drivers (881 to 997 um in run 55, where the odd bank's
+       ``A_CLK`` had 0.78 ns of slew against 0.60). Hold at the bank inputs is repaired by the flow.
+     - sign-off ``electrical`` in run 61 (passed); its ``slack`` failed, worst on a path between two
+       receive buffers (runs/fifth_pass.rst); ``make bank-timing`` on run 68: +0.249 ns into the west
+       bank and +0.556 ns into the east bank at setup, hold +0.975 ns or more
+   * - DR-26
+     - The floorplan check's ``output_buffer`` item took the midpoint of the two banks, which the old
+       placement at the centre also passed.
+     - low
+     - The item requires the west bank flush with the core's west edge and the east bank within a site
+       of its east edge.
+     - fails on release 1.0's placement, passes on run 60

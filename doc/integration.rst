@@ -8,11 +8,14 @@ edge and the rest of the chip with 160 pins on its south edge, and it takes its 
 TopMetal2. Inside it the four ``eoc_partition`` instances are hardened blocks, each under one sub-matrix
 of 50 columns.
 
-Figures below name the run that measured them, numbered as in the run table (Runs). The databases of the
-hand-off are those of ``make signoff`` from an empty build folder (run 45 at ``cb03ce4``, and run 46 at
-the release commit, whose databases are byte for byte the same). The partition is signed off, and the top
-is not (Known misses). The top's floorplan and pins are those of run 24, which every later top run kept
-unchanged, so figures of its geometry name run 24; its placement, tree and routing are those of run 45.
+Figures below name the run that measured them, numbered as in the run table (Runs). This file
+describes the top of the current commit, with the output buffer banks at the two ends of the band and 3
+rows above them. That top is not released and not signed off: it misses setup by 0.236 ns in run 68
+(Known misses). The hand-off is still release 1.0 (commit ``fa2c026``, banks at the centre, 20 rows
+above them), whose integration notes are this file at that commit. The geometry and pins below are those
+of run 61 (``make signoff`` at ``4693c95``), whose floorplan, pins and grid the current commit keeps.
+Figures that name runs 24 to 46 are release 1.0's and were not measured again on the new top; they hold
+for the partition, which did not change, and for the top where the text says so.
 
 Placement in the chip
 =====================
@@ -32,28 +35,28 @@ C of the matrix lies over x = 50C to 50C + 50 um.
      - run
    * - die
      - 0 to 10,000.00
-     - 0 to 880.74
-     - 24
+     - 0 to 816.48
+     - 61
    * - core rows
      - 0 to 9,999.84
-     - 3.78 to 876.96
-     - 24
-   * - band (59 rows, top logic and output buffer banks)
+     - 3.78 to 812.70
+     - 61
+   * - band (42 rows, top logic and output buffer banks)
      - 0 to 10,000.00
-     - 3.78 to 226.80
-     - 24
+     - 3.78 to 162.54
+     - 61
    * - partition p (p = 0 to 3)
      - 2,500p + 10 to 2,500p + 2,490
-     - 226.80 to 861.84
-     - 24
+     - 162.54 to 797.58
+     - 61
    * - north strip (3 rows, one buffer for each north port)
      - 0 to 10,000.00
-     - 865.62 to 876.96
-     - 24
+     - 801.36 to 812.70
+     - 61
    * - output buffer banks (MX, pins facing north)
-     - 4,287.17 to 4,990.00 and 5,010.00 to 5,712.83
+     - 0.00 to 702.83 (even) and 9,296.64 to 9,999.47 (odd)
      - 3.78 to 140.75
-     - 24
+     - 61
 
 Pins
 ----
@@ -71,7 +74,7 @@ Signal pins lie on the north and south edges only, all on Metal4. The east and w
    * - north
      - 1,488
      - 0.24 wide, 0.80 long
-     - y = 880.34 um
+     - y = 816.08 um
      - ``col_data_i``, ``col_fast_or_i``, ``col_select_o``, ``ts_query_o``, ``ts_tag_o``
    * - south
      - 160
@@ -83,8 +86,9 @@ Every north pin lies exactly over the partition pin that it serves. Behind each 
 ``sg13g2_buf_4`` in the strip, and each north output is driven by one ``sg13g2_buf_4`` in the strip (run 45).
 
 The supply pins ``VDD`` and ``VSS`` are the top's TopMetal2 straps, 2.2 um wide and running the whole width
-of the die, twelve for each net at a pitch of 75.6 um. The ``VDD`` straps lie at y = 45.57 to 866.00 um and
-the ``VSS`` straps at y = 41.37 to 872.97 um (run 24).
+of the die, eleven for each net at a pitch of 75.6 um. The ``VDD`` straps lie at y = 56.91 to 802.00 um and
+the ``VSS`` straps at y = 52.71 to 808.71 um (run 61). The pattern is set from the pair over the north strip,
+so it moves with the band's height, and the feed points below move with it.
 
 Exact pin positions are in the pin order files (see `Pin order files`_).
 
@@ -223,13 +227,13 @@ South edge order
      - 0.96
    * - ``scan_out_o[18:16]``, ``scan_in_i[18:16]``, ``test_mode_i``, ``scan_en_i``, the APB port,
        ``presetn``, ``pclk``
-     - 4,093.44 to 4,275.84
+     - 4,805.76 to 4,978.56
      - 1.92
-   * - ``clk``, between the output buffer banks
+   * - ``clk``, at the centre of the south edge
      - 4,999.68
      -
    * - ``ser_data_o``, ``ser_valid_o``, ``ser_ready_i``, ``rst_n``, ``window_strobe_i``
-     - 5,723.52 to 5,790.72
+     - 5,020.80 to 5,088.00
      - 1.92
 
 Clocks
@@ -454,12 +458,12 @@ chain crosses between the clocks.
    * - 16 and 17, the top's ``clk`` flops
      - ``clk``
      - 1,212 each
-     - west of the banks
+     - west of ``clk``
      - 45
    * - 18, the top's ``pclk`` flops
      - ``pclk``
      - 716
-     - west of the banks
+     - west of ``clk``
      - 45
 
 In scan shift both clocks run at 50 ns, ``scan_en_i`` and ``test_mode_i`` are 1, and ``rst_n`` and
@@ -494,11 +498,11 @@ analysis, and the partitions are supplied through their TopMetal1 pins by the to
    * - ``VDD``
      - TopMetal2
      - 250 + 500k, k = 0 to 19
-     - 45.57
+     - 56.91
    * - ``VSS``
      - TopMetal2
      - 250 + 500k, k = 0 to 19
-     - 41.37
+     - 52.71
 
 IR drop
 -------
@@ -731,22 +735,34 @@ Known misses
      - requirement
      - measured
      - run
+   * - setup of the top at the slow corner
+     - slack >= 0
+     - -0.601 ns at sign-off (run 61); -0.236 ns extracted on the current commit's flow, at the carry of
+       a hit counter (run 68)
+     - 61, 68
+   * - flat hold at the fast corner
+     - slack >= 0
+     - -0.006 ns at ``window_strobe_i``, -0.005 ns at ``scan_in_i[17]`` and ``ser_ready_i`` (run 68; run 61
+       passed with +0.004 ns)
+     - 68
    * - utilization of the top strip
      - 54%
-     - 24.2% (routed); 35.4% is the bound of this floorplan (DR-12)
-     - 45
+     - 34.6% (routed); 35.4% is the bound of a band one output buffer bank high (DR-12)
+     - 61
    * - outline of the top
      - at most 7,490,000 um2 (10,000 x 749 um)
-     - 8,807,400 um2 (10,000 x 880.74 um)
-     - 45
+     - 8,164,800 um2 (10,000 x 816.48 um)
+     - 61
 
-The top is not signed off: its sign-off ends in SIGNOFF OPEN, with the outline goal open under the pending
-list and every other check passed, DRC and LVS included, and ``signoff run --release`` fails it on that
-goal (Release 1.0 in the README). Both misses follow from the floorplan rule that the band must be at least
-one output buffer bank high along the whole 10,000 um edge (DR-12). The capacitance limit and the flat
-setup at the north column inputs, open in run 41, are met since run 45.
+The top is not signed off. At release 1.0 its sign-off ended in SIGNOFF OPEN, with the outline goal open
+under the pending list and every other check passed, DRC and LVS included (Release 1.0 in the README).
+The new band's top fails setup: run 61's sign-off failed ``slack`` (and ``record``, whose figures are
+release 1.0's), and every other check passed, DRC, LVS and IR included. The outline and the utilization
+follow from the floorplan rule that the band must be at least one output buffer bank high along the
+whole 10,000 um edge (DR-12).
 
-The spread of the top's ``clk`` register arrivals is 0.743 ns at the slow corner and 0.329 ns at the fast
-one (run 45), against 1.108 and 0.478 ns in run 40, since the register tree gets delay stages after its
-far-leaf repeaters. The partitions' ``clk`` pins are 0.062 ns apart at the slow corner after the ECO's branch
-balance (0.181 ns in run 40).
+The spread of the top's ``clk`` register arrivals was 0.743 ns at the slow corner and 0.329 ns at the fast
+one in release 1.0 (run 45). With the banks at the ends of the band it was 1.064 ns at the tree stage of
+run 61; the leaf-level register balance of the current commit brings it to 0.250 ns (slow) and 0.196 ns
+(fast) at the tree stage (run 66). On the extracted layout the flat timing reads 0.331 ns (slow) for the
+top's 2,429 registers in run 68, against 1.219 ns in run 61.

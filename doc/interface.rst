@@ -391,8 +391,8 @@ The readout output has no meaning in test mode.
 
 The top's supply is fed from the pad ring on the south edge. The pad ring is expected to bring one
 ``VDD`` and one ``VSS`` supply pad pair every 500 um, joined to the southernmost TopMetal2 strap of each
-net at x = 250 + 500k um (k = 0 to 19), where the strap centre lines lie at y = 45.57 um (``VDD``) and
-y = 41.37 um (``VSS``). These 20 points a net are the sources of the top's IR drop analysis. The
+net at x = 250 + 500k um (k = 0 to 19), where the strap centre lines lie at y = 56.91 um (``VDD``) and
+y = 52.71 um (``VSS``). These 20 points a net are the sources of the top's IR drop analysis. The
 partitions are supplied through their TopMetal1 pins by the top's grid.
 
 The pin order files for the matrix (north) and serializer (south) neighbours are ``doc/pins/eoc_top_north.csv``

@@ -1044,52 +1044,136 @@ weaker than the ``sg13g2_buf_4`` that the partition's constraints assume. Top po
 exactly over the partition pins that they feed.
 
 The four partitions sit just south of the strip with partition p at x = 2,500p + 10 um. The band south
-of them holds the two output buffer banks at the centre of the south edge, mirrored with their pins
-facing north, 20 um apart with ``clk`` entering between them at x = 5,000 um. Each bank has a 10 um halo.
-The band is 59 rows (223.02 um): 39 rows for a bank and its halo and 20 more above them. The plan's 42
-rows left too little routing across the banks, where about 300 nets (column masks, formatter buses and
-the partition streams) cross towards the centre; global routing overflowed by 13,465, 5,983 and 915
-with 8, 12 and 16 rows above the banks, and by 19 with 20. The two rows above each bank's halo carry a
-soft placement blockage for the registers at the bank pins and their hold buffers. The band's last row,
-whose upper edge meets the partitions' south edge, holds no cells and no rails: its Metal1 VDD rail ran
-into the partitions' obstructions (four shorts in run 18) and was cut under each partition, which left
-that row's cells fed from the channels only (7.95% VDD drop in run 18). With the partition height above,
-the top die is 10,000 x 880.74 um.
+of them holds the top's logic and the two output buffer banks, one at each end of the south edge: the
+even bank (``u_output_formatter.u_buffer_even``) flush with the core's west edge and the odd bank
+(``u_buffer_odd``) flush with its east edge, mirrored with their pins facing north, each with a 10 um
+halo. The band is 42 rows (158.76 um): 39 rows for a bank and its halo and 3 more above them, of which
+the first two carry each bank's read data registers, tie cells and hold buffers. The band's last
+row, whose upper edge meets the partitions' south edge, holds no cells and no rails: its Metal1 VDD
+rail ran into the partitions' obstructions (four shorts in run 18) and was cut under each partition,
+which left that row's cells fed from the channels only (7.95% VDD drop in run 18). With the partition
+height above, the top die is 10,000 x 816.48 um.
 
-The south pins east of the banks are ``ser_data_o``, ``ser_valid_o``, ``ser_ready_i``, ``rst_n`` and
-``window_strobe_i``. West of them are ``pclk``, ``presetn``, the APB port, ``scan_en_i``,
-``test_mode_i`` and the top's own scan chains, and each partition's scan chains come out directly under
-that partition. The flow writes the exact positions into the pin order file of each level.
+``clk`` enters at the centre of the south edge (x = 4,999.68 um). East of it lie ``ser_data_o``,
+``ser_valid_o``, ``ser_ready_i``, ``rst_n`` and ``window_strobe_i``, west of it ``pclk``, ``presetn``, the
+APB port, ``scan_en_i``, ``test_mode_i`` and the top's own scan chains, each group 20 um from ``clk``.
+Each partition's scan chains come out directly under that partition. The flow writes the exact
+positions into the pin order file of each level.
 
 The four partition streams run east and west in the band on Metal5, each with one register stage and
-repeaters, and TopMetal1 carries the north-south links and the clock trunk. The longest stream, from
-partition 3's east channel to the receive buffers at the centre, is about 4,200 um. TopMetal2 carries only
-the top's power grid, which joins the partitions' TopMetal1 supply pins.
+repeaters, to the receive buffers and the final concentrator near the centre, and TopMetal1 carries the
+north-south links and the clock trunk. TopMetal2 carries only the top's power grid, which joins the
+partitions' TopMetal1 supply pins.
+
+Top band
+^^^^^^^^
+
+Every unit of the band except the output buffer serves all four partitions or the south pins at the
+centre: the final concentrator merges the four streams, the configuration crossing feeds four mask
+buses, the window generator and the counters serve all four, and the formatter's output leaves at the
+centre. The banks are reached only by the formatter's two buses, so they stand at the ends of the band,
+where no other net passes them.
+
+Release 1.0 had the banks side by side at the centre of the south edge, where they blocked Metal1 to
+Metal4 over 1.43 mm, and the streams, masks, formatter buses and counters crossed them on Metal5 or in
+the rows above. The crossing count (``scripts/band_crossing.tcl``, nets with pins on both sides of a cut
+through the middle of a bank or between the banks) on run 46's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - west bank
+     - centre
+     - east bank
+   * - column masks and shadow registers
+     - 107
+     - 106
+     - 105
+   * - partition streams and credits
+     - 79
+     - 50
+     - 48
+   * - formatter and bank buses
+     - 44
+     - 85
+     - 88
+   * - window close, stamps and holds
+     - 10
+     - 10
+     - 5
+   * - counters and read-back, scan, clock, reset, other
+     - 15
+     - 12
+     - 19
+   * - total
+     - 255
+     - 263
+     - 265
+
+The masks alone cost about 100 nets at any cut, since the APB registers sit on one side and two
+partitions on the other, and the final concentrator and the formatter each needed buses from both
+halves. That crossing needed 20 rows above the banks, and the band's area was set by it: with 12 rows
+global routing overflowed on 444 gcells, with 8 the clock tree stage read -3.66 ns and global routing
+overflowed on 70,671, and with 4 the tree's legalization failed (runs/fifth_pass.rst).
+
+With the banks at the ends, 51 and 50 nets cross the middle of the west and east bank at placement
+(runs 60 and 61), 49 and 48 of them that bank's own data and address lines and the rest scan connections, and
+nothing crosses between the units of the band. The price is distance: the write bus (the stage
+registers' 32 data bits, row address and enables) and the read address and enables run about 4.3 mm
+from the formatter to each bank, and each bank's 32 read data bits run up to 5.0 mm back to the output
+stage at the centre. No cycle is added. The write data and address come from registers, the read enables
+from the comparison of the read and written pointers, and the read data pass the read data register at
+the bank's pins, so each bus has a cycle, less its logic, for its repeaters (see `Top band timing`_).
+
+Three things fill the rows above a bank: its 64 read data registers' share (32 a bank, each placed over
+its data output pin in the first row above the halo by ``flow/top/bank_registers.tcl``, since global
+placement pulled them up to 1.5 mm towards the formatter), its tie cells, and the hold buffers at its
+inputs. One tie cell a load gave about 250 tie cells a bank, which with one row above the halo pushed
+the read data registers away and with none put them in the north strip. The pins of one bank within
+24 um of each other (one bit column of the macro) now share a tie cell, at most eight to a tie
+(``flow/top/bank_ties.tcl``), which leaves 46 a bank. With these two changes two rows of cells above each
+bank suffice. One row did not: global routing overflowed on 11, 657 and 672 gcells (runs 52, 57 and 58)
+or ended 1.055 ns short of setup (run 54), with the ties shared, with the read data registers at their
+pins and with the top's faster adders as well (runs/fifth_pass.rst). The band
+therefore keeps 3 rows above the banks, the last of them empty.
+
+Top band timing
+^^^^^^^^^^^^^^^
+
+The worst path into and out of each bank on the routed top of run 68 (the current flow, which is not
+signed off), with the extracted parasitics at the slow corner for setup and at the fast corner for hold
+(``make bank-timing``; the names drop ``u_output_formatter.`` and ``$_DFF_PN0_``)::
+
+   bank          path    check  slack (ns)  start -> end
+   even (west)   into    setup   0.249      read_pointer_q[4]/Q -> u_buffer_even.u_macro/B_ADDR[3]
+   even (west)   into    hold    1.220      stage_data_q[23]/Q -> u_buffer_even.u_macro/A_DIN[23]
+   even (west)   out of  setup   2.180      u_buffer_even.u_macro/B_DOUT[5] -> capture_even_data_q[5]/D
+   even (west)   out of  hold    1.461      u_buffer_even.u_macro/B_DOUT[31] -> capture_even_data_q[31]/D
+   odd (east)    into    setup   0.556      read_pointer_q[2]/Q -> u_buffer_odd.u_macro/B_MEN
+   odd (east)    into    hold    0.975      stage_data_q[13]/Q -> u_buffer_odd.u_macro/A_DIN[13]
+   odd (east)    out of  setup   2.226      u_buffer_odd.u_macro/B_DOUT[6] -> capture_odd_data_q[6]/D
+   odd (east)    out of  hold    1.436      u_buffer_odd.u_macro/B_DOUT[29] -> capture_odd_data_q[29]/D
+
+The read address and enables, 4.3 mm from the read pointer, are the banks' closest paths; before the
+ECO they had missed by up to 1.10 ns (run 61), on a net that global routing had taken through the north
+strip (runs/fifth_pass.rst). The read data, registered at the bank's pins, have 2.2 ns to spare. The
+top's worst path in run 68 is elsewhere, the carry of a hit counter at the band's centre.
 
 Top strip utilization
 ^^^^^^^^^^^^^^^^^^^^^
 
 The top strip is the core outside the four partitions: the band, the three rows of the north strip, the
-two 20 um channels and the 10 um margins beside the partitions, 2.394 mm2 in all. Its utilization counts
+two 20 um channels and the 10 um margins beside the partitions, 1.751 mm2 in all. Its utilization counts
 the standard cells (no filler, decap or tap) and the two output buffer banks over that area.
 
 The band cannot be lower than one bank and its halo, 136.97 um plus 10 um, which takes 39 rows, and it
 runs the whole 10,000 um of the south edge because the partitions stand on it. Without any row above the
-banks the strip would be the 2.394 mm2 less the 20 rows (0.756 mm2), 1.638 mm2. The routed top of run 45
-places 0.387 mm2 of cells and 0.193 mm2 of banks, so even that strip would be filled to 35.4% (35.6% with
-run 24's 0.390 mm2), which is the upper bound of this floorplan. The target of 54%, and the outline goal derived from it (7.49 mm2
-against 8.81 mm2), would need a band about 60 um lower than one bank. Both stay open (DR-12), measured at
-24.2% in run 45 (24.3% in run 24) by the project's floorplan check.
-
-The 20 rows above the banks carry the east-west routing over them. The banks block Metal1 to Metal4 over
-1.43 mm at the centre of the band, so every net between the two halves of the band crosses there, on
-Metal5 over the banks or on Metal3 and Metal5 in the rows above them. In run 24, 328 nets crossed the
-middle of the west bank (x = 4,600 um): 180 on Metal5 over the bank and 183 on Metal3 in the rows above it,
-some on both. Most are configuration and stream nets. The mask transfer and shadow registers of
-partitions 2 and 3 sit west of the banks next to the APB pins, while their partitions lie east of them,
-and the receive buffer of partition 1 spreads over the rows above the west bank. The rows also hold logic
-(the formatter and receive buffers), so each row fewer raises the utilization by 0.4 to 0.8 points (3.78 um x
-10,000 um of strip) but takes both routing and placement room from the crossing.
+banks the strip would be 1.638 mm2, and the routed top of run 45 (0.387 mm2 of cells, 0.193 mm2 of banks)
+would fill it to 35.4%, which is the upper bound of this floorplan. The target of 54%, and the outline
+goal derived from it (7.49 mm2), would need a band about 60 um lower than one bank. Both stay open
+(DR-12), measured at 34.6% (cells 413,885 um2, banks 192,533 um2, core 1,751,371 um2) on run 61's routed
+top by the project's floorplan check, against 24.2% in release 1.0.
 
 Clock tree
 ==========
@@ -1105,9 +1189,16 @@ gets a buffer at the sinks, and repeaters at most 500 um apart on the way, since
 extracted 0.33 pF against the 0.30 pF limit. The repeaters come after the tool's balance and made the
 registers behind them later, so the register tree then gets ``sg13g2_buf_2`` delay stages at the highest
 node of each subtree that ends early, until every subtree ends within a stage of the latest register
-(``flow/top/register_balance.tcl``, runs/fourth_pass.rst). After routing, the ECO stage balances the trunk again on the extracted wires: each
+(``flow/top/register_balance.tcl``, runs/fourth_pass.rst). Registers that share a leaf net with later
+ones cannot be delayed at any node above them. With the banks at the ends of the band they stayed up to
+0.76 ns early (run 61), so two more rounds give each group of registers on one leaf net that needs the
+same number of stages a chain of them in front of its clock pins, at the group's centre; the spread at
+the tree stage fell from 1.064 to 0.250 ns (slow) on the same placement (runs/fifth_pass.rst). After
+routing, the ECO stage balances the trunk again on the extracted wires: each
 branch gets ``sg13g2_buf_2`` stages in front of its pin buffer until it is within half a stage of the
-latest, and the registers are balanced against the partitions once more. The partition streams cross up to half the strip, so their setup and hold are judged in a flat
+latest, and the registers are balanced against the partitions once more. The top's ECO runs in two rounds, the
+second on the extraction of the first, and repairs hold before setup, so that the setup repair sees the
+hold buffers (``flow/eco.tcl``, runs/fifth_pass.rst); the partition's ECO is one round, setup first. The partition streams cross up to half the strip, so their setup and hold are judged in a flat
 run of both levels, and hold is fixed with buffers only.
 
 SRAM clock pins are connected by script after clock tree synthesis to a level of the register tree that

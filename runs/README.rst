@@ -56,6 +56,29 @@ no.   level           run                                          stage       W
 44    eoc_top         register tree balance (run 40's placement)   CTS         +0.005      0          +0.013    n/a          n/a       [9]
 45    both            make signoff from an empty build folder      sign-off    +0.150      0          +0.055    0            386,814   [9]
 46    both            make signoff, release commit fa2c026         sign-off    +0.150      0          +0.055    0            386,814   [9]
+47    eoc_top         banks at the centre, 12 rows above them      GR          n/a         n/a        n/a       444          n/a       [10]
+48    eoc_top         banks at the centre, 8 rows                  CTS         -3.661      -70.163    -1.473    70,671       n/a       [10]
+49    eoc_top         banks at the centre, 4 rows (stopped)        CTS         n/a         n/a        n/a       n/a          n/a       [10]
+50    eoc_top         banks at the ends, 4 rows                    GR          -0.144      -0.497     +0.028    0            n/a       [10]
+51    eoc_top         banks at the ends, 0 rows                    GR          n/a         n/a        n/a       41,629       n/a       [10]
+52    eoc_top         banks at the ends, 2 rows                    GR          n/a         n/a        n/a       11           n/a       [10]
+53    eoc_top         banks at the ends, 1 row                     GR          n/a         n/a        n/a       39,250       n/a       [10]
+54    eoc_top         2 rows, shared ties                          GR          -1.055      -5.642     +0.030    0            n/a       [10]
+55    eoc_top         3 rows, shared ties                          GR          +0.032      0          +0.032    0            n/a       [10]
+56    eoc_top         3 rows, ties, registers at the bank pins     GR          -0.135      -0.244     +0.030    0            n/a       [10]
+57    eoc_top         2 rows, ties, registers at the bank pins     GR          n/a         n/a        n/a       657          n/a       [10]
+58    eoc_top         2 rows, as 57 with ABC at 45%                GR          n/a         n/a        n/a       672          n/a       [10]
+59    eoc_top         3 rows, as 56 with ABC at 45%, 8 threads     GR          -0.053      -0.075     +0.031    0            n/a       [10]
+60    eoc_top         as 59, read clock gates at the banks         extracted   -0.427      -1.770     +0.052    0            417,942   [10]
+61    both            make signoff at 4693c95 (3 rows, ABC 35%)    sign-off    -0.601      -7.518     +0.059    0            413,885   [10]
+62    both            make signoff, 4 rows, margin 0.2 (stopped)   GR          -2.036      -10.476    +0.022    0            n/a       [10]
+63    eoc_top         release 1.0's top again (stopped)            GR          +0.054      0          +0.027    0            n/a       [10]
+64    eoc_top         run 61's ECO, hold first (stopped)           ECO         -1.132      -28.930    +0.060    n/a          n/a       [10]
+65    eoc_top         second ECO round on run 61 (stopped)         ECO         n/a         n/a        n/a       n/a          n/a       [10]
+66    eoc_top         leaf-level register balance, 3 ECO rounds    extracted   -0.487      -1.433     +0.060    0            n/a       [10]
+67    eoc_top         run 66 with setup repair repeated (stopped)  ECO         -0.023      -0.333     +0.060    n/a          n/a       [10]
+68    eoc_top         run 66 with hold repaired first, 2 rounds    extracted   -0.236      -0.454     +0.059    0            n/a       [10]
+69    eoc_top         run 68, sizing first (stopped, GRT-0116)     extracted   -0.379      -1.554     +0.045    n/a          n/a       [10]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -74,7 +97,16 @@ Records:
 9. ``fourth_pass.rst``: the far clock nets, the partition's column-input budget and the flat timing, the
    top's register tree balance, the sign-off runs from an empty build folder (runs 45 and 46) and release
    1.0. Runs 45 and 46 list the top's figures; the partition's are in the record.
+10. ``fifth_pass.rst``: the crossing at the output buffer banks, the banks at the ends of the band and
+    the rows above them, shared tie cells and read data registers at the bank pins, the top's ABC
+    target, ``make signoff`` of the 3-row band (run 61), the register tree's leaf-level balance and
+    the ECO rounds (runs 62 to 69). Run 66's row is after its third ECO round; its second ended at -0.201 ns.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
 ``flow/report_place.tcl``, and ``eoc_partition_final.png`` and ``eoc_top_final.png`` (run 46 at ``fa2c026``,
-the same databases as run 45 at ``cb03ce4``), written by ``flow/picture.tcl``.
+the same databases as run 45 at ``cb03ce4``), written by ``flow/picture.tcl``. The band's pictures,
+written by ``flow/band_picture.tcl`` from global-route databases: ``band_before_centre.png`` and
+``band_before_centre_congestion.png`` (release 1.0's top, run 63 at ``fa2c026``, x = 3,800 to 6,200 um),
+``band_after_centre.png``, ``band_after_centre_congestion.png``, ``band_after_west_bank.png`` and
+``band_after_west_bank_congestion.png`` (run 66, on the flow of ``588ae5e``, whose global route is that
+of runs 68 and 69).
