@@ -231,7 +231,7 @@ design and who received only the requirements, the plan and the interface specif
 Review of the top band
 ======================
 
-For release 1.1 the output buffer banks moved from the centre of the south edge to its two ends, the
+After release 1.0 the output buffer banks moved from the centre of the south edge to its two ends, the
 south pins to the centre, and the rows above the banks from 20 to 3 (Top band in the specification). A
 reviewer who had no part in the change received the requirements, the changed specification and the
 flow scripts, and recomputed the floorplan, the bus timing and the grid.

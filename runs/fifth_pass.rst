@@ -1,5 +1,5 @@
-Fifth pass: the top band and release 1.1
-========================================
+Fifth pass: the top band
+========================
 
 Release 1.0 (fa2c026) closed every check of both levels but the top's outline and strip utilization,
 with 20 rows of the band above the output buffer banks (24.2%, 8,807,400 um2). This pass recovers that
@@ -371,6 +371,13 @@ paths. Three things were found and are not yet solved:
   there.
 - A fourth row above the banks (run 62) did not help at global route, and the rows above the banks do
   not reach the centre.
+
+Run 70 placed the top of the current commit with a density of 0.45 instead of 0.6, to spread the
+centre. The cells took 18.3% of the rows, the tree stage ended at setup +0.006 ns and hold +0.013 ns
+with the registers 0.225 ns apart (slow; 1,604 of them in the second leaf round, 432 stages), and
+global routing used 26.57% of Metal1 to TopMetal2 with no overflow, but read -8.263 ns before its
+repair and -0.440 ns after it (``merged_word[15]``, the final concentrator's merge): the spread logic
+needed longer wires than the crowding had cost. It was stopped at global route and not kept.
 
 Release 1.1 was not made, and no ``make signoff`` ran at the current commit.
 

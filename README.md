@@ -63,7 +63,8 @@ What is closed and what is open at the current commit:
   counter (`hit_count[94]`). Its ECO reads such paths as met on its own timing, and the extraction of
   the rerouted nets in the band's crowded centre reads them 0.2 to 0.3 ns slower (runs 66 to 69). Its
   flat timing also misses hold by 0.006 ns at three top input ports, `scan_in_i[17]` among them
-  (-0.005 ns; +0.010 ns in run 61, +0.004 ns in release 1.0).
+  (-0.005 ns; +0.010 ns in run 61, +0.004 ns in release 1.0). A lower placement density (0.45, run 70)
+  read -0.440 ns at global route against +0.079 ns, and was not kept.
 - Not done: release 1.1 (`make handoff` and `signoff run --release` on a release commit), a `make
   signoff` of the current commit, and `runs/signoff.csv` for the new top. Release 1.0's full rebuild was
   not repeated; its top was rebuilt at fa2c026 to global route with the figures of runs 45 and 46
@@ -142,8 +143,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants`, places the
 partition and checks it (`scripts/check_placed.sh`, `scripts/check_floorplan.tcl`), runs
 `signoff run --early` on the placed partition and the synthesized top, and runs the reset injection
-bench and the partition stream check. From an empty build folder it took @CI_TIME@ from a fresh clone
-with an empty HOME at commit @CI_COMMIT@ (20.9 minutes at 5bd9faa and 20.0 minutes at the release commit
+bench and the partition stream check. From an empty build folder it took 20.0 minutes from a fresh clone
+with an empty HOME at commit 27d2d8a (20.9 minutes at 5bd9faa and 20.0 minutes at the release commit
 fa2c026, before the partition stream check; runs shared the machine each time). These are partial runs: the design counts as signed off
 only when a full `signoff run` of each level ends in SIGNOFF PASS and the project's own scripts pass.
 
