@@ -80,6 +80,7 @@ no.   level           run                                          stage       W
 68    eoc_top         run 66 with hold repaired first, 2 rounds    extracted   -0.236      -0.454     +0.059    0            n/a       [10]
 69    eoc_top         run 68, sizing first (stopped, GRT-0116)     extracted   -0.379      -1.554     +0.045    n/a          n/a       [10]
 70    eoc_top         placement density 0.45 (stopped)             GR          -0.440      -1.903     +0.031    0            n/a       [10]
+71    eoc_top         run 68's first ECO round with a probe        extracted   -0.339      -1.008     +0.045    0            n/a       [10]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -101,7 +102,7 @@ Records:
 10. ``fifth_pass.rst``: the crossing at the output buffer banks, the banks at the ends of the band and
     the rows above them, shared tie cells and read data registers at the bank pins, the top's ABC
     target, ``make signoff`` of the 3-row band (run 61), the register tree's leaf-level balance, the
-    ECO rounds and the top's placement density (runs 62 to 70). Run 66's row is after its third ECO
+    ECO rounds and the top's placement density (runs 62 to 71). Run 66's row is after its third ECO
     round; its second ended at -0.201 ns.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by

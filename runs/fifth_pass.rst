@@ -245,13 +245,13 @@ Run 62: 4 rows and setup repaired to 0.2 ns at global route
 -----------------------------------------------------------
 
 Started beside run 61 from an empty build folder at a commit that differed from ``4693c95`` in two
-settings and was not kept: 4 rows above the banks, for more Metal3 and Metal5 tracks over their pin side, and a setup
-margin of 0.2 ns in the top's global-route repair. The tree stage ended at setup +0.019 ns and hold
--0.158 ns (TNS -3.435 ns), and global routing (no overflow) at setup -2.036 ns, TNS -10.476 ns, on
-``prdata[2]`` (-2.04 ns), the even bank's ``A_MEN`` and ``A_WEN`` (-0.94 ns), ``ser_data_o[1]`` (-0.82 ns)
-and the hit counters (-0.71 ns). It was stopped there, and neither setting was kept: the fourth row
-did not take the long nets off their worst paths, and the larger margin left the repair with more to
-do on paths that were met.
+settings and was not kept: 4 rows above the banks, for more Metal3 and Metal5 tracks over their pin
+side, and a setup margin of 0.2 ns in the top's global-route repair. The tree stage ended at setup
++0.019 ns and hold -0.158 ns (TNS -3.435 ns), and global routing (no overflow) at setup -2.036 ns, TNS
+-10.476 ns, on ``prdata[2]`` (-2.04 ns), the even bank's ``A_MEN`` and ``A_WEN`` (-0.94 ns),
+``ser_data_o[1]`` (-0.82 ns) and the hit counters (-0.71 ns). It was stopped there, and neither setting
+was kept: the fourth row did not take the long nets off their worst paths, and the larger margin left
+the repair with more to do on paths that were met.
 
 Run 63: release 1.0's top again
 -------------------------------
@@ -263,8 +263,8 @@ setup +0.054 ns and hold +0.027 ns, the figures of runs 45 and 46, and no overfl
 in detailed routing. This rebuilds release 1.0's top to global route; the full ``make signoff`` at
 ``fa2c026`` was not repeated.
 
-Runs 64 to 68: the ECO and the register tree
---------------------------------------------
+Runs 64 to 71: the ECO, the register tree and the placement density
+-------------------------------------------------------------------
 
 Run 61's ECO read -1.132 ns on its own estimate after the hold repair, and -0.601 ns once extracted.
 Run 64 repeated it on a copy of run 61's routed top with the hold repair before the setup repair: the
@@ -354,6 +354,23 @@ that follows the setup repair and -0.036 ns after the last hold buffers, and -0.
 the incremental global route of the changed nets stopped on congestion (GRT-0116). The step was not
 kept: the current commit's flow is run 68's.
 
+Run 70 placed the top of the current commit with a density of 0.45 instead of 0.6, to spread the
+centre. The cells took 18.3% of the rows, the tree stage ended at setup +0.006 ns and hold +0.013 ns
+with the registers 0.225 ns apart (slow; 1,604 of them in the second leaf round, 432 stages), and
+global routing used 26.57% of Metal1 to TopMetal2 with no overflow, but read -8.263 ns before its
+repair and -0.440 ns after it (``merged_word[15]``, the final concentrator's merge): the spread logic
+needed longer wires than the crowding had cost. It was stopped at global route and not kept.
+
+Run 71 repeated run 68's first ECO round with one probe added after the ECO's incremental global route
+(not kept in the flow): the changed nets timed on their global routes and the rest on the extraction
+read -0.037 ns, as the ECO's own timing had (-0.036 ns), and the extraction of the result read -0.339
+ns, as in run 68. Its ECO database came out byte for byte the same as run 68's. Along ``hit_count[94]``
+the ECO's timing has the same cells and nearly the same clocks (launch 5.37 and capture 4.88 ns, against
+5.43 and 4.92 ns extracted) and reads each gate 5% to 10% faster than the extraction (``_8355_`` 0.56
+against 0.60 ns, ``_8719_`` 0.69 against 0.75 ns). The loss is therefore not in the global routes of the
+changed nets; it lies in their detailed routes or in what the extraction reads around them, which was
+not worked out further.
+
 Where this leaves the band
 --------------------------
 
@@ -364,20 +381,13 @@ does not close: run 61 missed setup by 0.601 ns at sign-off, and the current flo
 paths. Three things were found and are not yet solved:
 
 - The ECO's own timing reads those paths 0.2 to 0.35 ns better than the extraction of its result
-  (runs 66, 68 and 69), so its repair stops short. The nets that it reroutes run in the band's
-  crowded centre.
+  (runs 66, 68, 69 and 71), so its repair stops short. The nets that it reroutes run in the band's
+  crowded centre; their global routes do not explain the difference (run 71).
 - The counters and the final concentrator sit at the centre of the band, where global routing uses 80%
   to 100% of most gcells in the upper rows; the placement density of 0.6 (``flow/top.mk``) packs them
   there.
 - A fourth row above the banks (run 62) did not help at global route, and the rows above the banks do
   not reach the centre.
-
-Run 70 placed the top of the current commit with a density of 0.45 instead of 0.6, to spread the
-centre. The cells took 18.3% of the rows, the tree stage ended at setup +0.006 ns and hold +0.013 ns
-with the registers 0.225 ns apart (slow; 1,604 of them in the second leaf round, 432 stages), and
-global routing used 26.57% of Metal1 to TopMetal2 with no overflow, but read -8.263 ns before its
-repair and -0.440 ns after it (``merged_word[15]``, the final concentrator's merge): the spread logic
-needed longer wires than the crowding had cost. It was stopped at global route and not kept.
 
 Release 1.1 was not made, and no ``make signoff`` ran at the current commit.
 
