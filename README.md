@@ -61,10 +61,11 @@ What is closed and what is open at the current commit:
   hold repaired first. No `make signoff` ran at it. Run 68, the same flow on run 61's partition and
   placement (8 threads), ends at -0.236 ns (TNS -0.454 ns) and hold +0.060 ns, on the carry of one hit
   counter (`hit_count[94]`). Its ECO reads such paths as met on its own timing, and the extraction of
-  the rerouted nets in the band's crowded centre reads them 0.2 to 0.35 ns slower (runs 66 to 71; not in the global routes of the rerouted nets, run 71). Its
-  flat timing also misses hold by 0.006 ns at three top input ports, `scan_in_i[17]` among them
-  (-0.005 ns; +0.010 ns in run 61, +0.004 ns in release 1.0). A lower placement density (0.45, run 70)
-  read -0.440 ns at global route against +0.079 ns, and was not kept.
+  the rerouted nets in the band's crowded centre reads them 0.2 to 0.35 ns slower (runs 66 to 71; not in
+  the global routes of the rerouted nets, run 71). Its flat timing also misses hold by 0.006 ns at three
+  top input ports, `scan_in_i[17]` among them (-0.005 ns; +0.010 ns in run 61, +0.004 ns in release
+  1.0). A lower placement density (0.45, run 70) read -0.440 ns at global route against +0.079 ns, and
+  was not kept.
 - Not done: release 1.1 (`make handoff` and `signoff run --release` on a release commit), a `make
   signoff` of the current commit, and `runs/signoff.csv` for the new top. Release 1.0's full rebuild was
   not repeated; its top was rebuilt at fa2c026 to global route with the figures of runs 45 and 46
