@@ -118,19 +118,28 @@ proc size_up_worst_path {margin} {
 }
 
 # repair_timing leaves some hold endpoints under the margin on the extracted wires. Each gets a
-# buffer in front of its pin, one per pass, as long as its setup slack stays above 0.5 ns.
-proc buffer_hold_endpoints {margin} {
+# buffer in front of its pin, one per pass, as long as its setup slack stays above 0.5 ns. With a
+# list of ports, only the paths from them to registers of this level clocked by clk count.
+proc buffer_hold_endpoints {margin {from {}} {passes 3}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set from_arguments [expr {[llength $from] ? [list -from $from] : {}}]
   set added 0
-  foreach pass {1 2 3} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     set pins {}
-    foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $margin -group_path_count 1000] {
+    foreach path_end [find_timing_paths {*}$from_arguments -path_delay min -scenes fast -slack_max $margin \
+        -group_path_count 1000] {
+      if {[llength $from] && ([$path_end target_clk] eq "NULL" || [get_name [$path_end target_clk]] ne "clk")} {
+        continue
+      }
       lappend pins [$path_end pin]
     }
     foreach pin $pins {
       set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin eq "NULL" || [string match *dbBTerm* $db_pin]} {
         puts "no hold buffer at [get_full_name $pin]: a port"
+        continue
+      }
+      if {[llength $from] && [[[$db_pin getInst] getMaster] isBlock]} {
         continue
       }
       set db_net [$db_pin getNet]
@@ -323,6 +332,15 @@ report_slack "electrical repair"
 # the setup repair and sizing took the top from +0.082 to -0.127 ns and from +0.069 to -0.281 ns on
 # the ECO's own estimate, on the hit counters. The setup repair and the sizing after it see them.
 set hold_margin 0.06
+
+# useful skew for gated register groups (flow/top/useful_skew.tcl)
+if {$level eq "eoc_top"} {
+  source flow/top/useful_skew.tcl
+  skew_gated_groups 0.3 0.13 6
+  restore_parasitics
+  report_slack "useful skew"
+}
+
 proc repair_hold {} {
   repair_timing -hold -hold_margin $::hold_margin -verbose
   restore_parasitics
@@ -359,6 +377,19 @@ if {$level ne "eoc_top"} {
 }
 puts "hold buffers inserted by hand: [buffer_hold_endpoints $hold_margin]"
 restore_parasitics
+
+# top inputs
+# Flat timing measures the port budgets from the mean clock arrival of all registers, the
+# partitions' among them, which the fast corner puts 0.100 ns before the mean of the top's own
+# registers on clk (run 68: 2.144 against 2.244 ns), so a path from a top input to a top register
+# on clk reads that much less hold slack there than here: run 68 held +0.060 ns here and -0.006 ns
+# flat on window_strobe_i, scan_in_i[17] and ser_ready_i. Those paths are buffered to 0.18 ns; pclk
+# clocks no partition register, so its reference is the same in both.
+if {$level eq "eoc_top"} {
+  set port_hold_margin 0.18
+  puts "hold buffers at input paths: [buffer_hold_endpoints $port_hold_margin [all_inputs -no_clocks] 5]"
+  restore_parasitics
+}
 report_slack "repaired"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
