@@ -1198,7 +1198,16 @@ routing, the ECO stage balances the trunk again on the extracted wires: each
 branch gets ``sg13g2_buf_2`` stages in front of its pin buffer until it is within half a stage of the
 latest, and the registers are balanced against the partitions once more. The top's ECO runs in two rounds, the
 second on the extraction of the first, and repairs hold before setup, so that the setup repair sees the
-hold buffers (``flow/eco.tcl``, runs/fifth_pass.rst); the partition's ECO is one round, setup first. The partition streams cross up to half the strip, so their setup and hold are judged in a flat
+hold buffers (``flow/eco.tcl``, runs/fifth_pass.rst); the partition's ECO is one round, setup first.
+The tool builds the clock gates a tree of their own, which parts from the register tree at the root,
+so a path from a register of one tree to a register behind a gate pays the 5% derates on both trees'
+5 ns of insertion delay, about 0.5 ns (run 68's worst path, into the hit counter of partition 2). Before
+its hold repair, each top ECO round therefore delays every gated group whose worst setup from outside
+the group is under 0.3 ns by ``sg13g2_buf_2`` stages in front of its gate's clock pin, one at a time, for
+as long as the lesser of the group's slack in and out of it grows (``flow/top/useful_skew.tcl``,
+runs/sixth_pass.rst). The paths from the top's inputs to its ``clk`` registers are buffered to 0.18 ns
+of hold, since flat timing measures their budgets from the mean arrival of every register, the
+partitions' among them, which the fast corner puts 0.100 ns before the top's own. The partition streams cross up to half the strip, so their setup and hold are judged in a flat
 run of both levels, and hold is fixed with buffers only.
 
 SRAM clock pins are connected by script after clock tree synthesis to a level of the register tree that

@@ -1,0 +1,103 @@
+Sixth pass: useful skew at the top's clock gates
+================================================
+
+Run 68 (``runs/fifth_pass.rst``) left the top 0.236 ns short of setup on ``hit_count[94]``. This pass
+reads that path's clocks, takes out the cause in the top's ECO, and closes the hold miss that flat
+timing found at three top inputs. The floorplan, placement, clock tree and routing of run 68 (the band
+with the output buffer banks at its ends, from run 61's placement at ``4693c95``) are not changed.
+
+The worst path's clocks
+-----------------------
+
+The path of run 68's final database, with its clocks expanded (``report_checks -format
+full_clock_expanded`` on the extraction, slow corner)::
+
+   launch  clk -> clk_rebalance_2 -> clk_register_head -> delaybuf_68..80 -> clkbuf_regs_0_clk
+           -> clkbuf_0_clk_regs -> ... -> clkleaf11332 -> hit_words_q[4]/CLK           5.423 ns (late)
+   capture clk -> clk_rebalance_2 -> clk_register_head -> clkbuf_0_clk -> delaybuf_63..67
+           -> ... -> u_hit_counters.g_partition[2].u_hit_gate -> ... -> hit_count[94]/CLK
+                                                                                       4.924 ns (early)
+   clock reconvergence pessimism                                                       0.030 ns
+   slack                                                                              -0.236 ns
+
+The tool builds the clock gates a tree of their own (``clkbuf_*_clk``), apart from the register tree
+(``clkbuf_*_clk_regs``), and the two part at ``clk_register_head``, 0.31 ns after the port. Both reach
+the band's centre after about 5 ns, so the 5% late derate on the launch and the 5% early derate on the
+capture cost this path about 0.5 ns, of which the pessimism removal of the shared root gives back 0.030
+ns. The register launches from the register tree; the counter is behind a clock gate.
+
+Per gate, on run 68's final database (``probe``, not kept in the flow), the worst setup into each gated
+group and out of it: partition 2's hit counter read -0.236 ns in and +0.304 ns out (its own carries),
+and its snapshot registers, which read the counter, had 0.97 ns of setup. So the counter's clock could
+come later without harm to the paths that it launches.
+
+What changed (``5e9c79c``)
+--------------------------
+
+- ``flow/top/useful_skew.tcl``, called by each top ECO round before its hold repair: for each of the 96
+  gated groups (the registers behind one clock gate), the worst setup from a register, macro or port
+  outside the group into it, and from the group to anything outside it. Every group below 0.3 ns in,
+  worst first, gets ``sg13g2_buf_2`` stages in front of its gate's clock pin, one at a time, at most six;
+  a stage is kept only if the lesser of the two slacks rises by 5 ps, and is taken out again otherwise.
+  The paths among a group's own registers keep their skew.
+- ``flow/eco.tcl``: paths from the top's inputs to its registers on ``clk`` are buffered to 0.18 ns of
+  hold (up to five passes of ``sg13g2_buf_1``, each only where the endpoint keeps 0.5 ns of setup).
+  Flat timing measures the port budgets from the mean arrival of all registers, the partitions' among
+  them: 2.144 ns at the fast corner in run 68, against 2.244 ns for the top's own, so the top's 0.060 ns
+  of hold at ``window_strobe_i``, ``scan_in_i[17]`` and ``ser_ready_i`` read -0.006 ns there. ``pclk``
+  clocks no partition register and keeps its reference.
+
+A first try counted the launch clock's root as the start of every path and put six stages on groups
+whose worst path was their own; a second took the candidates from the first 2,000 failing endpoints and
+missed partition 2's hit counter; a third buffered the hold of the APB inputs on ``pclk`` (266 buffers).
+Each was stopped within its first ECO round and is not counted as a run.
+
+Run 72
+------
+
+Run 68's routed top (``8_route`` and its extraction), rerun from the ECO with the flow of ``5e9c79c``,
+8 threads:
+
+=====  ==============  ==================  ================  =============  ==================  ================
+round  routed          after useful skew   after hold        after setup    after the last      extracted
+                                           repair            and sizing     hold buffers
+=====  ==============  ==================  ================  =============  ==================  ================
+1      -0.461 ns       -0.461 ns,          -0.455 ns,        +0.102 ns      +0.102 ns,          -0.055 ns,
+                       hold -0.111 ns      hold +0.025 ns                   hold +0.056 ns      hold +0.045 ns
+2      -0.055 ns       -0.055 ns,          -0.055 ns         +0.104 ns      +0.104 ns,          +0.006 ns,
+                       hold -0.018 ns                                       hold +0.060 ns      hold +0.052 ns
+=====  ==============  ==================  ================  =============  ==================  ================
+
+The routed top's -0.461 ns is ``test_mode_i`` into the receive buffers' resets under its maximum delay,
+which the setup repair closes. Round 1 put 15 stages on six groups (the final concentrator's word and
+spare registers 4 and 2, the hit counters of partitions 3, 2 and 1 4, 2 and 2, the head of stream 1
+1), round 2 five more on four of them. The other 44 groups below 0.3 ns took none, since a stage did
+not raise the lesser of their two slacks by 5 ps; for the receive buffers' entry registers and the
+formatter's capture registers the worst path in was ``test_mode_i`` into their resets under its maximum
+delay, which does not see the clock's latency (a probe on the routed top, not kept). Round 1 rerouted 764 nets (run 68: 567), round
+2 214. In run 68 the first round's extraction read 0.3 ns worse than its own estimate; here 0.157 ns.
+
+The final database (extracted, slow corner): setup +0.006 ns at ``u_partition0/rst_n``, then
+``overflow_count[94]`` (+0.03 ns, the counter's own carry) and the west bank's ``B_MEN``; hold +0.052 ns.
+The router left no marker and no antenna net.
+
+``make flat-timing`` on run 72's databases::
+
+   FLAT TIMING PASS: func slow, setup WNS 0.035 ns, TNS 0.000 ns, 0 violating endpoints, crossing WNS 0.147 ns, clk arrival spread 1.177 ns
+   FLAT TIMING PASS: func fast, hold WNS 0.033 ns, TNS 0.000 ns, 0 violating endpoints, crossing WNS 0.033 ns, clk arrival spread 0.533 ns
+   FLAT TIMING PASS: scan_shift slow, setup WNS 5.705 ns, TNS 0.000 ns, 0 violating endpoints, crossing WNS 26.747 ns, clk arrival spread 1.177 ns
+   FLAT TIMING PASS: scan_shift fast, hold WNS 0.033 ns, TNS 0.000 ns, 0 violating endpoints, crossing WNS 0.033 ns, clk arrival spread 0.533 ns
+
+The register arrival spread rose from 0.543 to 1.177 ns (slow) because the delayed groups are meant to
+come later; it is a report, not a limit. ``make bank-timing``: the west bank's inputs have +0.055 ns of
+setup (``read_pointer_q[2]`` to ``B_MEN``; +0.249 ns in run 68) and the east bank's +0.647 ns; hold into
+the banks is at least +0.990 ns, and the read data leave them with at least +2.180 ns of setup.
+
+Sign-off figures of run 72
+--------------------------
+
+``signoff run signoff/eoc_top.toml --only size,design,structure,placement,parasitics,electrical,slack,
+corners,bench,routing,exceptions,clocks,constrained,power,ir,levels,goals,record --record`` on run 72's
+databases, with the partition's own sign-off report of run 61 beside them (its GDS is byte for byte
+run 72's, ``cmp``), wrote the top's rows of ``runs/signoff.csv``: setup +0.035 ns, hold +0.052 ns, cell
+area 416,969 um2 without the macros, wire length 2,736,670 um. The partitions' rows are unchanged.
