@@ -8,6 +8,58 @@ load_stage $route_stage
 set block [ord::get_db_block]
 set started [clock seconds]
 
+# supply straps at the die's side edges
+# The output buffer bank's macro grid runs its Metal5 straps over the bank and its halo, and the west
+# bank stands flush with the core's west edge, so its eight straps ended on the die's west edge and the
+# top's LEF view had supply pins on Metal5 there (make handoff, run 72), where the interface gives the
+# supplies on TopMetal2 only. A strap on any layer but Metal1 (the rails, whose ends are in the
+# integration notes) and the supply top layer that touches a side edge is cut back by 0.5 um. The
+# west bank's VSS straps meet the west TopMetal1 edge strap in vias from x = 1 um, so no more can go,
+# and no via may lie in the part cut off.
+proc trim_edge_straps {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set cut [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  set trimmed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set vias {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [$box getTechLayer]
+        if {[$layer getName] in [list Metal1 $::supply_top_layer]} continue
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        set west [expr {$x0 <= [$die xMin]}]
+        set east [expr {$x1 >= [$die xMax]}]
+        if {!$west && !$east} continue
+        set new_x0 [expr {$west ? $x0 + $cut : $x0}]
+        set new_x1 [expr {$east ? $x1 - $cut : $x1}]
+        foreach via $vias {
+          lassign $via vx0 vy0 vx1 vy1
+          if {$vy1 > $y0 && $vy0 < $y1 && (($west && $vx0 < $new_x0) || ($east && $vx1 > $new_x1))} {
+            error "a via of [$net getName] lies in the end of its [$layer getName] strap at the die edge"
+          }
+        }
+        odb::dbSBox_create $swire $layer $new_x0 $y0 $new_x1 $y1 [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr trimmed
+      }
+    }
+  }
+  puts "supply straps cut back from the die's side edges: $trimmed"
+}
+if {$level eq "eoc_top"} {
+  trim_edge_straps
+}
+
 # database, DEF and netlist go out before extraction, which drops the router's patches
 global_connect
 write_stage 9_final
