@@ -15,8 +15,10 @@ set started [clock seconds]
 # supplies on TopMetal2 only. A strap on any layer but Metal1 (the rails, whose ends are in the
 # integration notes) and the supply top layer that touches a side edge is cut back by 0.5 um. The
 # west bank's VSS straps meet the west TopMetal1 edge strap in vias from x = 1 um, so no more can go,
-# and no via may lie in the part cut off.
+# and no via may lie in the part cut off. The supply pins that the grid put on the strap ends (0.2 um
+# wide at the edge) go with them.
 proc trim_edge_straps {} {
+  set ::edge_pins_removed 0
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set cut [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
@@ -48,13 +50,27 @@ proc trim_edge_straps {} {
             error "a via of [$net getName] lies in the end of its [$layer getName] strap at the die edge"
           }
         }
+        foreach bterm [$net getBTerms] {
+          foreach bpin [$bterm getBPins] {
+            foreach pin_box [$bpin getBoxes] {
+              if {[$pin_box getTechLayer] ne $layer || [$pin_box yMin] >= $y1 || [$pin_box yMax] <= $y0} continue
+              if {($west && [$pin_box xMin] < $new_x0) || ($east && [$pin_box xMax] > $new_x1)} {
+                if {($west && [$pin_box xMax] > $new_x0) || ($east && [$pin_box xMin] < $new_x1)} {
+                  error "a supply pin of [$net getName] lies partly on the end of its [$layer getName] strap"
+                }
+                odb::dbBox_destroy $pin_box
+                incr ::edge_pins_removed
+              }
+            }
+          }
+        }
         odb::dbSBox_create $swire $layer $new_x0 $y0 $new_x1 $y1 [$box getWireShapeType]
         odb::dbSBox_destroy $box
         incr trimmed
       }
     }
   }
-  puts "supply straps cut back from the die's side edges: $trimmed"
+  puts "supply straps cut back from the die's side edges: $trimmed, with $::edge_pins_removed pins"
 }
 if {$level eq "eoc_top"} {
   trim_edge_straps
