@@ -286,7 +286,9 @@ flow scripts, and recomputed the floorplan, the bus timing and the grid.
        ``A_CLK`` had 0.78 ns of slew against 0.60). Hold at the bank inputs is repaired by the flow.
      - sign-off ``electrical`` in run 61 (passed); its ``slack`` failed, worst on a path between two
        receive buffers (runs/fifth_pass.rst); ``make bank-timing`` on run 68: +0.249 ns into the west
-       bank and +0.556 ns into the east bank at setup, hold +0.975 ns or more
+       bank and +0.556 ns into the east bank at setup, hold +0.975 ns or more; on run 72 (release 1.1's
+       databases): +0.055 ns and +0.647 ns at setup, hold +0.990 ns or more; sign-off ``slack`` and
+       ``electrical`` passed in release 1.1's release run (runs/sixth_pass.rst)
    * - DR-26
      - The floorplan check's ``output_buffer`` item took the midpoint of the two banks, which the old
        placement at the centre also passed.

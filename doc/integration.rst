@@ -9,13 +9,13 @@ TopMetal2. Inside it the four ``eoc_partition`` instances are hardened blocks, e
 of 50 columns.
 
 Figures below name the run that measured them, numbered as in the run table (Runs). This file
-describes the top of the current commit, with the output buffer banks at the two ends of the band and 3
-rows above them. That top is not released and not signed off: it misses setup by 0.236 ns in run 68
-(Known misses). The hand-off is still release 1.0 (commit ``fa2c026``, banks at the centre, 20 rows
-above them), whose integration notes are this file at that commit. The geometry and pins below are those
-of run 61 (``make signoff`` at ``4693c95``), whose floorplan, pins and grid the current commit keeps.
-Figures that name runs 24 to 46 are release 1.0's and were not measured again on the new top; they hold
-for the partition, which did not change, and for the top where the text says so.
+describes release 1.1 (commit ``375ad71``), with the output buffer banks at the two ends of the band and
+3 rows above them; its top's release run fails the outline goal alone (Known misses). The geometry and
+pins below are those of run 61 (``make signoff`` at ``4693c95``), whose floorplan, pins, grid and
+placement release 1.1 keeps. Release 1.0 (commit ``fa2c026``, banks at
+the centre, 20 rows above them) has its integration notes in this file at that commit. Figures that name
+runs 24 to 46 are release 1.0's and were not measured again on the new top; they hold for the partition,
+which did not change, and for the top where the text says so.
 
 Placement in the chip
 =====================
@@ -723,7 +723,9 @@ Every timing view is an estimate in two respects, which the index states: the SR
 kit's Liberty models (slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m55C, whose temperature differs from
 the cells' fast_1p32V_m40C), and the top's views rest on the partition's views of the same corner, whose
 distance from flat timing is given above. The top's Metal1 rails end at its west and east die edges,
-since its core spans the die's width, so no other Metal1 may abut those edges.
+since its core spans the die's width, so no other Metal1 may abut those edges. The Metal5 straps over the
+west output buffer bank end 0.5 um inside the west die edge (the final stage cuts them back,
+runs/sixth_pass.rst); no other supply layer but TopMetal2 reaches a die edge.
 
 Known misses
 ============
@@ -735,34 +737,26 @@ Known misses
      - requirement
      - measured
      - run
-   * - setup of the top at the slow corner
-     - slack >= 0
-     - -0.601 ns at sign-off (run 61); -0.236 ns extracted on the current commit's flow, at the carry of
-       a hit counter (run 68)
-     - 61, 68
-   * - flat hold at the fast corner
-     - slack >= 0
-     - -0.006 ns at ``window_strobe_i``, -0.005 ns at ``scan_in_i[17]`` and ``ser_ready_i`` (run 68; run 61
-       passed with +0.004 ns)
-     - 68
    * - utilization of the top strip
      - 54%
-     - 34.6% (routed); 35.4% is the bound of a band one output buffer bank high (DR-12)
-     - 61
+     - 34.8% (routed); 35.4% is the bound of a band one output buffer bank high (DR-12)
+     - 72
    * - outline of the top
      - at most 7,490,000 um2 (10,000 x 749 um)
      - 8,164,800 um2 (10,000 x 816.48 um)
-     - 61
+     - 61, 72
 
-The top is not signed off. At release 1.0 its sign-off ended in SIGNOFF OPEN, with the outline goal open
-under the pending list and every other check passed, DRC and LVS included (Release 1.0 in the README).
-The new band's top fails setup: run 61's sign-off failed ``slack`` (and ``record``, whose figures are
-release 1.0's), and every other check passed, DRC, LVS and IR included. The outline and the utilization
-follow from the floorplan rule that the band must be at least one output buffer bank high along the
-whole 10,000 um edge (DR-12).
+The top is not signed off. Release 1.1's release run of the top fails the outline goal, open under the
+pending list, and passes every other check, slack, DRC, LVS and IR included, as release 1.0's did. Its setup slack is +0.035 ns and its hold slack +0.052 ns at sign-off; the flat runs of the hierarchy
+pass every mode and corner with +0.035 ns of setup and +0.033 ns of hold (run 72, on the
+release's databases). The outline and the utilization follow from the floorplan rule that the band must be at least
+one output buffer bank high along the whole 10,000 um edge (DR-12).
 
 The spread of the top's ``clk`` register arrivals was 0.743 ns at the slow corner and 0.329 ns at the fast
 one in release 1.0 (run 45). With the banks at the ends of the band it was 1.064 ns at the tree stage of
-run 61; the leaf-level register balance of the current commit brings it to 0.250 ns (slow) and 0.196 ns
-(fast) at the tree stage (run 66). On the extracted layout the flat timing reads 0.331 ns (slow) for the
-top's 2,429 registers in run 68, against 1.219 ns in run 61.
+run 61; the leaf-level register balance brings it to 0.250 ns (slow) and 0.196 ns (fast) at the tree
+stage (run 66). Release 1.1's ECO then delays on purpose the registers behind six clock gates (the final
+concentrator's word and spare registers, the hit counters of partitions 1 to 3 and the head of stream
+1's receive buffer) by two to six stages of about 0.13 ns (slow), so that paths into them from the register tree meet setup (runs/sixth_pass.rst); on the extracted
+layout the flat timing reads 1.177 ns (slow) and 0.533 ns (fast) for all registers (run 72). The spread
+is a report, not a limit: the paths between the groups are timed.

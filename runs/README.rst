@@ -81,6 +81,7 @@ no.   level           run                                          stage       W
 69    eoc_top         run 68, sizing first (stopped, GRT-0116)     extracted   -0.379      -1.554     +0.045    n/a          n/a       [10]
 70    eoc_top         placement density 0.45 (stopped)             GR          -0.440      -1.903     +0.031    0            n/a       [10]
 71    eoc_top         run 68's first ECO round with a probe        extracted   -0.339      -1.008     +0.045    0            n/a       [10]
+72    eoc_top         useful skew at gated groups, port hold       extracted   +0.006      0          +0.052    0            416,969   [11]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -105,9 +106,15 @@ Records:
     ECO rounds and the top's placement density (runs 62 to 71). Run 66's row is after its third ECO
     round; its second ended at -0.201 ns.
 
+11. ``sixth_pass.rst``: the worst path's clocks in run 68, useful skew for the top's gated register
+    groups and hold margin at the top's ``clk`` inputs (run 72), the supply straps at the west die edge,
+    and release 1.1 at ``375ad71``.
+
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
-``flow/report_place.tcl``, and ``eoc_partition_final.png`` and ``eoc_top_final.png`` (run 46 at ``fa2c026``,
-the same databases as run 45 at ``cb03ce4``), written by ``flow/picture.tcl``. The band's pictures,
+``flow/report_place.tcl``, and ``eoc_partition_final.png`` (run 46 at ``fa2c026``, the same databases as run
+45 at ``cb03ce4``; the partition did not change since) and ``eoc_top_final.png`` (release 1.1: the final
+database of run 72's checkout at ``375ad71``), written by
+``flow/picture.tcl``. Release 1.0's ``eoc_top_final.png`` is the file at ``fa2c026``. The band's pictures,
 written by ``flow/band_picture.tcl`` from global-route databases: ``band_before_centre.png`` and
 ``band_before_centre_congestion.png`` (release 1.0's top, run 63 at ``fa2c026``, x = 3,800 to 6,200 um),
 ``band_after_centre.png``, ``band_after_centre_congestion.png``, ``band_after_west_bank.png`` and

@@ -389,5 +389,6 @@ paths. Three things were found and are not yet solved:
 - A fourth row above the banks (run 62) did not help at global route, and the rows above the banks do
   not reach the centre.
 
-Release 1.1 was not made, and no ``make signoff`` ran at the current commit.
+Release 1.1 was not made in this pass, and no ``make signoff`` ran at its last commit. The sixth pass
+(``sixth_pass.rst``) found the cause of the setup miss in the clock trees, closed it and made release 1.1.
 

@@ -101,3 +101,72 @@ corners,bench,routing,exceptions,clocks,constrained,power,ir,levels,goals,record
 databases, with the partition's own sign-off report of run 61 beside them (its GDS is byte for byte
 run 72's, ``cmp``), wrote the top's rows of ``runs/signoff.csv``: setup +0.035 ns, hold +0.052 ns, cell
 area 416,969 um2 without the macros, wire length 2,736,670 um. The partitions' rows are unchanged.
+
+The top's supply pins at the west edge
+--------------------------------------
+
+``make handoff`` on run 72's databases stopped in its LEF check (``flow/handoff.tcl``)::
+
+   supply pin shapes: {VDD Metal5} 4 {VDD TopMetal2} 22 {VDD Metal1} 4 {VSS Metal5} 4 {VSS TopMetal2} 22 {VSS Metal1} 3
+   Error: handoff.tcl, 264 supply pins of build/handoff/eoc_top/eoc_top.lef outside TopMetal2 and the Metal1 rail ends: {VDD on Metal5 at 0 130.78 0.2 132.78} ...
+
+The west output buffer bank stands flush with the core's west edge (DR-26), so the bank grid's eight
+Metal5 straps (macro and 2 um halo, ``flow/top/pdn.tcl``) ran to the die's west edge, and the grid put a
+0.2 um supply pin on each end. Release 1.0's banks stood at the centre, and the check had not met this.
+The final stage now cuts back every supply strap that touches a side edge, other than the Metal1 rails
+and TopMetal2, by 0.5 um, with the pin boxes on the part cut off (``flow/final.tcl``, ``f502b76`` and
+``375ad71``). The first try cut 2 um, the halo's width, and its own guard stopped it: the west bank's VSS
+straps meet the west TopMetal1 edge strap in vias from x = 1 um. The second cut the straps but left
+their pins, which the LEF check showed again. The cut changes no signal net: the top's extracted slack
+stayed +0.006 ns and hold +0.052 ns, and the LEF check then passed::
+
+   supply pin shapes: {VDD TopMetal2} 22 {VDD Metal1} 4 {VSS TopMetal2} 22 {VSS Metal1} 3
+
+A ``make signoff`` that had started at ``ef9f4b2`` was stopped when this was found, and another at
+``f502b76`` when the pins were found; neither had left the partition's stages, and neither is counted
+as a run.
+
+Release 1.1
+-----------
+
+The release commit is ``375ad71``. Its checkout took run 72's build folder (run 61's partition and
+placement, run 68's tree and routes, run 72's ECO), and ``make NUM_THREADS=8 ABSTRACT_SOURCE=9_final
+handoff`` first brought it up to date by content: the partition's ECO and final stages ran again,
+because ``flow/eco.tcl`` and ``flow/final.tcl`` had changed, and wrote databases byte for byte those
+they replaced (``cmp``), so that no later stage of either level ran again; the top's final stage ran
+again with the cut straps. The hand-off then wrote and checked the 24 views of both levels::
+
+   handoff: 24 views of 2 levels listed in build/handoff/index.csv (commit 375ad7163bd7, clean)
+
+``signoff run signoff/NAME.toml --release --out build/release/NAME`` ran on each level in that checkout,
+side by side::
+
+   PASS  drc          3 of 3 items passed, 864 s
+   PASS  slack        36 of 36 items passed, 968 s
+   PASS  lvs          11 of 11 items passed, 1038 s
+   SIGNOFF PASS eoc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   PASS  lvs          11 of 11 items passed, 574 s
+   PASS  slack        36 of 36 items passed, 994 s
+   PASS  drc          3 of 3 items passed, 1117 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 8.1648e+06 (at most 7.49e+06) [open: 8,164,800 um2 ... (DR-12, doc/plan.rst); run 61]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL eoc_top (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, rebuilt, faults
+
+The release bars allow no open item, so the outline goal fails the top's release run, as in release
+1.0. Both release runs note that the kit's extra DRC rules were not run ("this is a release of over
+10,000 cells"). ``lock`` has nothing to compare in a checkout outside the project's working copy;
+``signoff lock`` passed in the working copy at the release commit. The top's ``levels`` check read the
+partition's own sign-off report under ``build/signoff/eoc_partition``, which in this checkout is run
+61's (SIGNOFF PASS), on the partition GDS that the release carries byte for byte (``cmp``). The top's release figures equal the recorded ones (``record``, 20 of
+20): setup +0.035 ns, hold +0.052 ns, IR drop 1.30%, 76.09 mW with the partitions' own figures.
+
+Run 73
+------
+
+``make NUM_THREADS=8 SIGNOFF_JOBS=2 signoff`` from a fresh clone of ``375ad71`` with an empty build
+folder started at 15:41 (machine time). When this record was written, its synthesis, the partition's
+databases and views (``9_final.odb``, ``9_final.v``, LEF and Liberty), the top's placement and its clock
+tree stage had come out byte for byte those of the release checkout (sha256), and the rest was running.

@@ -10,110 +10,80 @@ generator, hit counters and an APB3 register slave.
 
 ![routed top](runs/eoc_top_final.png)
 
-*The routed top (10,000 x 880.74 um) with its four partitions (2,480 x 635.04 um each) as abstracts and the
-two output buffer banks at the centre of the south edge, from the release run 46 (commit fa2c026), whose
-final databases are byte for byte those of run 45 (commit cb03ce4; the GDS files differ only in their
-date records). `runs/eoc_partition_final.png` shows the
-routed partition of the same run.*
+*The routed top of release 1.1 (10,000 x 816.48 um) with its four partitions (2,480 x 635.04 um each) as
+abstracts and the two output buffer banks at the two ends of the band, from release 1.1's final database
+(commit 375ad71). `runs/eoc_partition_final.png` shows the routed partition, unchanged since release 1.0
+(run 46).*
 
-**Status: release 1.0 (commit fa2c026) is the signed-off state: the partition is signed off, the top
-is not. Release 1.1 (the top band's area recovery) is not made: at the current commit the top misses
-setup by about 0.24 ns and is not signed off.**
+**Status: release 1.1 (commit 375ad71) is the hand-off. The partition is signed off (SIGNOFF PASS).
+The top's release run passes every check, slack, DRC, LVS and IR included, but the outline goal, which
+is listed in `signoff/pending` with the top strip's utilization; the top is not signed off. Release 1.0
+is commit fa2c026.**
 
-Release 1.0: `make signoff` ran from a fresh clone with an
-empty build folder and 8 threads on one commit from start to end, twice: run 45 at cb03ce4 and run 46 at
-the release commit fa2c026, which differs from cb03ce4 only in the recorded sign-off figures
-(`runs/signoff.csv`), the pending list and documents. The partition ends in SIGNOFF PASS (30 checks, DRC and
-LVS included). The top ends in SIGNOFF OPEN: 30 checks pass, DRC, LVS, slack, capacitance and IR included,
-and the only failure is the outline goal, listed in `signoff/pending`. Every project step of `make
-signoff` passes at both levels: the flat timing of the hierarchy in every mode and corner, scan shift,
-four-state, floorplan (with the top strip's utilization open under the pending list) and the cell audit.
-Run 45's top sign-off failed its `record` check only, because `runs/signoff.csv` still held the figures
-of the design before this pass (run 45's wire length came out 2.05% below the recorded one, and its
-excepted endpoints two above); the figures were recorded from run 45, and run 46 repeated the whole run on
-the commit that holds them.
+Release 1.1 recovers the top band's area (`runs/fifth_pass.rst`, `runs/sixth_pass.rst`): the output
+buffer banks stand at the two ends of the band, the south pins at its centre, and 3 rows instead of 20
+lie above the banks (doc/plan.rst, Top band). The nets crossing the banks fell from 255 and 265
+(release 1.0's placement) to 51 and 50 (run 61), the die from 10,000 x 880.74 um to 10,000 x 816.48 um
+(8,164,800 um2), and the top strip's utilization from 24.2% to 34.6%. The partition did not change.
 
-Release 1.0's top misses the top strip's utilization (24.2% against 54%) and the outline goal derived
-from it (8,807,400 um2 against 7,490,000), with 20 rows of the band above the two output buffer banks at
-the centre of the south edge (DR-12, doc/plan.rst). The RTL is frozen at commit 64d891b and did not change.
+The band's top first missed setup (-0.601 ns in run 61, -0.236 ns in run 68) on paths from the register
+tree into registers behind clock gates: the tool builds the gates a tree of their own, apart from the
+register tree from the clock root on, and the 5% derates on both trees' 5 ns of insertion delay cost such
+a path about 0.5 ns. The top's ECO now delays gated groups that miss 0.3 ns by stages in front of their
+gate's clock pin while their paths out have room (`flow/top/useful_skew.tcl`), and buffers the paths
+from the top's inputs to its `clk` registers to 0.18 ns of hold, since flat timing measures their budgets
+from a mean arrival 0.100 ns earlier than the top's own. The final stage cuts the west bank's Metal5
+straps back from the die edge, where the LEF view had shown supply pins on Metal5 (`runs/sixth_pass.rst`).
 
-Release 1.0's hand-off views (`make handoff`: GDS, LEF,
-Liberty per corner, netlists with and without supplies, SPEF per corner and SDC per mode for both levels)
-were written in the release run's checkout from its databases and are listed in `build/handoff/index.csv`
-with the sha256 of every view and database.
+The release runs are listed under Release 1.1 below.
 
-### After release 1.0: the top band
-
-The work since release 1.0 (`runs/fifth_pass.rst`) moves the output buffer banks to the two ends of the
-band, the south pins to its centre, and the rows above the banks from 20 to 3 (doc/plan.rst, Top band).
-The crossing at the banks fell from 255 and 265 nets (release 1.0's placement) to 51 and 50 (run 61), the
-die from 10,000 x 880.74 um to 10,000 x 816.48 um (8,164,800 um2), and the top strip's utilization from
-24.2% to 34.6% (run 61) and 34.7% (run 68). The partition is unchanged.
-
-What is closed and what is open at the current commit:
-
-- `make signoff` from an empty build folder at 4693c95 (run 61, 8 threads, 156 minutes): partition
-  SIGNOFF PASS; top SIGNOFF FAIL on `slack` (-0.601 ns at the slow corner) and `record` (the recorded
-  figures are release 1.0's), with the outline goal open; DRC, LVS, IR (on the new feed points) and the
-  other 24 checks passed. Of the project's steps only the flat timing (func slow, the same -0.601 ns)
-  failed.
-- The current commit adds a leaf-level balance of the top's register tree and a second ECO round with
-  hold repaired first. No `make signoff` ran at it. Run 68, the same flow on run 61's partition and
-  placement (8 threads), ends at -0.236 ns (TNS -0.454 ns) and hold +0.060 ns, on the carry of one hit
-  counter (`hit_count[94]`). Its ECO reads such paths as met on its own timing, and the extraction of
-  the rerouted nets in the band's crowded centre reads them 0.2 to 0.35 ns slower (runs 66 to 71; not in
-  the global routes of the rerouted nets, run 71). Its flat timing also misses hold by 0.006 ns at three
-  top input ports, `scan_in_i[17]` among them (-0.005 ns; +0.010 ns in run 61, +0.004 ns in release
-  1.0). A lower placement density (0.45, run 70) read -0.440 ns at global route against +0.079 ns, and
-  was not kept.
-- Not done: release 1.1 (`make handoff` and `signoff run --release` on a release commit), a `make
-  signoff` of the current commit, and `runs/signoff.csv` for the new top. Release 1.0's full rebuild was
-  not repeated; its top was rebuilt at fa2c026 to global route with the figures of runs 45 and 46
-  (run 63).
+Release 1.0 (fa2c026) had the banks at the centre of the band and 20 rows above them; its sign-off and
+release runs are in `runs/fourth_pass.rst` (runs 45 and 46), and its top was rebuilt at its commit to
+global route with the same figures in run 63. A full rebuild of release 1.0 was not repeated after run 46.
 
 The band's pictures (`runs/band_*.png`) show release 1.0's band centre and its global-route congestion
 (run 63) and the new band's centre and west bank (run 66). The pin order files `doc/pins/*.csv` give
-the new outline and south pins, written by `make pin-orders` from run 68's routed top (the current
-commit's floorplan and pins); the north pins keep release 1.0's x positions and order, and only their y
+the new outline and south pins, written by `make pin-orders` from run 68's routed top, whose floorplan
+and pins release 1.1 keeps; the north pins keep release 1.0's x positions and order, and only their y
 moved with the die's north edge. Release 1.0's pin order files are those at fa2c026.
 
 ## Targets and results
 
 Figures come from the run and commit named in the last column; the runs are in `runs/README.rst`, release
-1.0's pass in `runs/fourth_pass.rst` and the band's in `runs/fifth_pass.rst`. Sign-off figures are those of
-`signoff run`, with parasitics extracted from the routed layout. Runs 45 (cb03ce4) and 46 (fa2c026) built
-the same databases. Where a row gives a second figure, it is of the top band after release 1.0: run 61
-(`make signoff` at 4693c95) or run 68 (the current commit's flow from run 61's placement, 1c0c134), which
-is not signed off.
+1.0's pass in `runs/fourth_pass.rst`, the band's in `runs/fifth_pass.rst` and release 1.1's in
+`runs/sixth_pass.rst`. Sign-off figures are those of `signoff run`, with parasitics extracted from the
+routed layout. Release 1.1's figures come from its release runs and run 72 on its databases at 375ad71; where a row gives a second figure, it is release 1.0's
+(runs 45 at cb03ce4 and 46 at fa2c026, the same databases). The partition is release 1.0's in both.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| readout clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.109 ns; top +0.150 ns. Band: top -0.601 ns (run 61, sign-off), -0.236 ns (run 68, the flow's extraction), open | runs 45 and 46 (cb03ce4, fa2c026); runs 61 and 68 |
-| hold at the fast corner (1.32 V, -40 C) and every other corner | slack >= 0 | partition +0.040 ns; top +0.055 ns. Band: top +0.059 ns (run 61), +0.060 ns (run 68) | same runs |
-| flat timing of the top with the partitions' netlists | slack >= 0 in every mode and corner | func slow +0.150 ns, func fast +0.004 ns, scan shift fast +0.004 ns, scan shift slow +4.208 ns. Band, run 61: func slow -0.601 ns, func fast and scan shift fast +0.004 ns, scan shift slow +5.884 ns, hold at `scan_in_i[17]` +0.010 ns (release 1.0: +0.004 ns). Run 68: func slow -0.236 ns, func fast and scan shift fast -0.006 ns (open: `window_strobe_i`, `scan_in_i[17]` -0.005 ns, `ser_ready_i`), scan shift slow +5.705 ns | `scripts/flat_timing.tcl`, runs 45 and 46; runs 61 and 68 |
-| capacitance | <= 300 fF | both levels pass | sign-off, runs 45 and 46 |
-| pixels per cycle | >= 1004 | 1009 | bench workload, runs 45 and 46 |
-| output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, runs 45 and 46 |
-| latency, capture to first output word | <= 20 cycles | 16 | bench latency, runs 45 and 46 |
-| partition cells | about 18,000 | 17,188 synthesized (BARREL_DEPTH 12), 26,147 placed | sign-off, runs 45 and 46 |
-| top cells | about 11,000 | 7,541 own synthesized, 17,021 placed with the 1,488 north strip buffers | sign-off and `make cell-breakdown`, run 45 |
+| readout clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.109 ns; top +0.035 ns (release 1.0: +0.150 ns) | release runs (375ad71); runs 45 and 46 |
+| hold at the fast corner (1.32 V, -40 C) and every other corner | slack >= 0 | partition +0.040 ns; top +0.052 ns (release 1.0: +0.055 ns) | same runs |
+| flat timing of the top with the partitions' netlists | slack >= 0 in every mode and corner | func slow +0.035 ns, func fast +0.033 ns, scan shift fast +0.033 ns, scan shift slow +5.705 ns; the top's inputs into its registers +0.069 ns or more (`scan_in_i[17]` among them; release 1.0: +0.004 ns). Release 1.0: +0.150, +0.004, +0.004 and +4.208 ns | `scripts/flat_timing.tcl`, run 72 (5e9c79c); runs 45 and 46 |
+| capacitance | <= 300 fF | both levels pass | sign-off, release runs |
+| pixels per cycle | >= 1004 | 1009 | bench workload, release runs |
+| output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, release runs |
+| latency, capture to first output word | <= 20 cycles | 16 | bench latency, release runs |
+| partition cells | about 18,000 | 17,188 synthesized (BARREL_DEPTH 12), 26,147 placed | sign-off, release runs |
+| top cells | about 11,000 | 8,144 synthesized and 19,045 placed by sign-off's count, the 1,488 north strip buffers among them (release 1.0: 7,541 own synthesized and 17,021 placed by `make cell-breakdown`) | sign-off, release runs; run 45 |
 | utilization, partition | 52% | 50.9% routed | `scripts/check_floorplan.tcl`, runs 45 and 46 |
-| utilization, top strip | 54% | 24.2% routed; 35.4% is the bound of this floorplan (listed, DR-12). Band: 34.6% (run 61), 34.7% (run 68), listed | `scripts/check_floorplan.tcl`, runs 45 and 46; runs 61 and 68 |
-| die area | partition <= 1,575,000 um2; top <= 7,490,000 um2 | partition 1,574,899 um2; top 8,807,400 um2 (listed, DR-12). Band: top 8,164,800 um2 (10,000 x 816.48 um), listed | sign-off goals, runs 45 and 46; run 61 |
-| nets across the output buffer banks at placement (west bank, centre, east bank) | reported | 255, 263, 265 (release 1.0, banks at the centre); band: 51, 424, 50, the centre cut no longer passing a macro | `scripts/band_crossing.tcl`, run 46; run 61 |
-| channels between partitions | <= 20 um | 20 um | `scripts/check_floorplan.tcl`, runs 45 and 46 |
-| static IR drop | <= 1.5% per level | partition 0.073% (VDD); top 1.30% from the 20 south feed points | sign-off ir, runs 45 and 46 |
-| power on the sustained workload | reported | partition 12.46 mW; top with its partitions 70.97 mW | sign-off power, runs 45 and 46 |
-| clock spread of the registers (slow / fast) | reported | partition 0.292 / 0.130 ns; top 0.743 / 0.329 ns, partition clk pins 0.062 ns apart (slow) | `make clock-report`, runs 45 and 46 |
-| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | `scripts/audit_cells.tcl`, runs 45 and 46 |
+| utilization, top strip | 54% | 34.8% routed (release 1.0: 24.2%); 35.4% is the bound of a band one output buffer bank high, listed (DR-12) | `scripts/check_floorplan.tcl` on release 1.1's databases; runs 45 and 46 |
+| die area | partition <= 1,575,000 um2; top <= 7,490,000 um2 | partition 1,574,899 um2; top 8,164,800 um2, 10,000 x 816.48 um (release 1.0: 8,807,400 um2), listed (DR-12) | sign-off goals, release runs; runs 45 and 46 |
+| nets across the output buffer banks at placement (west bank, centre, east bank) | reported | 51, 424, 50, the centre cut no longer passing a macro (release 1.0, banks at the centre: 255, 263, 265) | `scripts/band_crossing.tcl`, run 61, whose placement release 1.1 keeps byte for byte; run 46 |
+| channels between partitions | <= 20 um | 20 um | `scripts/check_floorplan.tcl`, release 1.1's databases |
+| static IR drop | <= 1.5% per level | partition 0.073% (VDD); top 1.30% from the 20 south feed points | sign-off ir, release runs |
+| power on the sustained workload | reported | partition 12.46 mW; top with its partitions 76.09 mW (release 1.0: 70.97 mW) | sign-off power, release runs |
+| clock spread of the registers (slow / fast) | reported | partition 0.292 / 0.130 ns; top 0.954 / 0.362 ns with six gated groups delayed on purpose (release 1.0: 0.743 / 0.329 ns), partition clk pins 0.058 ns apart (slow) | `make clock-report` on release 1.1's databases; runs 45 and 46 |
+| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | `scripts/audit_cells.tcl`, final stage of run 72 |
 | scan shift through every chain, selects low | pass | pass at both levels | `scripts/scan_shift.py`, runs 45 and 46 |
 | four-state run after reset | no unknown output | pass | `scripts/four_state.sh`, runs 45 and 46 |
-| bench, coverage, mutants | pass | bench runs pass; lines and branches 100%; mutants 96.7% (partition) and 100% (top) | sign-off, runs 45 and 46 |
-| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top SIGNOFF OPEN, open: the outline goal (listed); every other check passes, DRC and LVS included. Band: partition SIGNOFF PASS, top SIGNOFF FAIL (slack, record) | run 46; run 61 |
+| bench, coverage, mutants | pass | bench runs pass; lines and branches 100%; mutants 96.7% (partition) and 100% (top) | sign-off, release runs |
+| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top: every check passes, DRC and LVS included, and the outline goal is open (listed), so the release bars fail it on `goals` alone (release 1.0 the same) | release runs (375ad71); run 46 |
 
 ## Release 1.0
 
-Release 1.0 is commit fa2c026. On it, in a fresh clone with an empty build folder:
+Release 1.0 is commit fa2c026, with the output buffer banks at the centre of the band. On it, in a
+fresh clone with an empty build folder:
 
 1. `make NUM_THREADS=8 SIGNOFF_JOBS=2 signoff` (run 46, 8,826 s): partition SIGNOFF PASS, top SIGNOFF OPEN
    (outline goal), every project step passed ("signoff: every step passed", exit 0).
@@ -127,9 +97,22 @@ pending list states, and is not signed off.
 
 ## Release 1.1
 
-Not made. Its design, the top band with the output buffer banks at the ends (`runs/fifth_pass.rst`),
-misses setup at the top (-0.236 ns in run 68, the current commit's flow), so neither `make handoff` nor
-`signoff run --release` ran on a release commit. Release 1.0 (fa2c026) stays the hand-off.
+Release 1.1 is commit 375ad71. On it:
+
+1. `make NUM_THREADS=8 SIGNOFF_JOBS=2 signoff` from a fresh clone with an empty build folder (run 73)
+   was running when this was written; its synthesis, partition, placement and clock tree came out byte
+   for byte those of the release checkout below. Its verdicts go into `runs/sixth_pass.rst`.
+2. `make NUM_THREADS=8 ABSTRACT_SOURCE=9_final handoff`: the 24 views of both levels and their index
+   (`build/handoff/index.csv`), written in a checkout of the same commit whose databases run 72 and the
+   stages after it built (`runs/sixth_pass.rst`).
+3. `signoff run signoff/NAME.toml --release --out build/release/NAME` on each level in that checkout:
+   `eoc_partition` SIGNOFF PASS; `eoc_top` SIGNOFF FAIL on `goals` alone (the outline, DR-12), since the
+   release bars allow no open item; its DRC, LVS, slack and record passed.
+
+The top is therefore released with its outline goal and the top strip's utilization open, as the
+pending list states, and is not signed off. Its setup slack at sign-off is +0.035 ns and its hold slack
++0.052 ns: thin, and recorded as such.
+
 
 ## Running it
 
