@@ -746,8 +746,9 @@ Known misses
      - 8,164,800 um2 (10,000 x 816.48 um)
      - 61, 72
 
-The top is not signed off. Release 1.1's release run of the top fails the outline goal, open under the
-pending list, and passes every other check, slack, DRC, LVS and IR included, as release 1.0's did. Its setup slack is +0.035 ns and its hold slack +0.052 ns at sign-off; the flat runs of the hierarchy
+The top is not signed off. Release 1.1's sign-off ends in SIGNOFF OPEN, with the outline goal open under
+the pending list and every other check passed, slack, DRC, LVS and IR included (run 73), as release
+1.0's did. Its setup slack is +0.035 ns and its hold slack +0.052 ns at sign-off; the flat runs of the hierarchy
 pass every mode and corner with +0.035 ns of setup and +0.033 ns of hold (run 72, on the
 release's databases). The outline and the utilization follow from the floorplan rule that the band must be at least
 one output buffer bank high along the whole 10,000 um edge (DR-12).

@@ -82,6 +82,7 @@ no.   level           run                                          stage       W
 70    eoc_top         placement density 0.45 (stopped)             GR          -0.440      -1.903     +0.031    0            n/a       [10]
 71    eoc_top         run 68's first ECO round with a probe        extracted   -0.339      -1.008     +0.045    0            n/a       [10]
 72    eoc_top         useful skew at gated groups, port hold       extracted   +0.006      0          +0.052    0            416,969   [11]
+73    both            make signoff at 375ad71, release 1.1         sign-off    +0.035      0          +0.052    0            416,969   [11]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -108,7 +109,8 @@ Records:
 
 11. ``sixth_pass.rst``: the worst path's clocks in run 68, useful skew for the top's gated register
     groups and hold margin at the top's ``clk`` inputs (run 72), the supply straps at the west die edge,
-    and release 1.1 at ``375ad71``.
+    ``make signoff`` at ``375ad71`` (run 73) and release 1.1. Run 73 lists the top's figures at
+    sign-off; the partition's are those of runs 45 and 46, which it repeated.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
 ``flow/report_place.tcl``, and ``eoc_partition_final.png`` (run 46 at ``fa2c026``, the same databases as run

@@ -167,6 +167,39 @@ Run 73
 ------
 
 ``make NUM_THREADS=8 SIGNOFF_JOBS=2 signoff`` from a fresh clone of ``375ad71`` with an empty build
-folder started at 15:41 (machine time). When this record was written, its synthesis, the partition's
-databases and views (``9_final.odb``, ``9_final.v``, LEF and Liberty), the top's placement and its clock
-tree stage had come out byte for byte those of the release checkout (sha256), and the rest was running.
+folder, 175 minutes. Its final databases, netlists and DEF of both levels, and every earlier database
+from the top's detailed route on, are byte for byte those of the release checkout (sha256); its GDS
+files differ from them only in their date records (compared record by record), and its SPEF files in
+their date lines. The top's ``7_groute.odb`` came out 4 bytes longer than run 68's, which was not
+looked into, since the routed database after it is the same. The verdicts::
+
+   SIGNOFF PASS eoc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  slack        36 of 36 items passed, 96 s
+   PASS  lvs          11 of 11 items passed, 604 s
+   PASS  drc          3 of 3 items passed, 4576 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN eoc_top (not signed off): 29 passed; open: goals; not applicable: lock, frozen, rebuilt, faults
+   signoff: every step passed
+
+Every project step passed: the flat timing of run 72 again in all four modes and corners (+0.035 ns
+setup, +0.033 ns hold), scan shift at both levels, four-state, both floorplan checks (the top strip's
+utilization 34.8%, open under the pending list), both cell audits, the clock report (the top's registers
+0.954 ns apart at the slow corner and 0.362 ns at the fast one, the partitions' clk pins 0.074 ns) and
+the partition stream check.
+
+What stays open
+---------------
+
+- The top's outline (8,164,800 um2 against 7,490,000) and the top strip's utilization (34.8% against
+  54%), both listed in ``signoff/pending``: the band must be one output buffer bank high (DR-12).
+- The top's setup slack at sign-off is +0.035 ns, and +0.006 ns on the flow's own extraction; the
+  worst paths are the reset into partition 0 and the carry of partition 2's overflow counter. Any change
+  to the top's placement or routing can take it below zero.
+- The useful skew mends the cost of the separate clock-gate tree, not its cause: a tree whose gates and
+  registers share the trunk would remove the 0.5 ns for every path between them. The tree builder's
+  split was not changed.
+- The ECO's own timing still reads its rerouted paths better than their extraction (0.157 ns in run
+  72's first round, 0.3 ns in run 68), and the second round covers it here.
+- The top's release run judged ``levels`` on run 61's partition report in its checkout (same GDS and
+  RTL); run 73 judged it on its own partition run.

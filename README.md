@@ -16,9 +16,10 @@ abstracts and the two output buffer banks at the two ends of the band, from rele
 (run 46).*
 
 **Status: release 1.1 (commit 375ad71) is the hand-off. The partition is signed off (SIGNOFF PASS).
-The top's release run passes every check, slack, DRC, LVS and IR included, but the outline goal, which
-is listed in `signoff/pending` with the top strip's utilization; the top is not signed off. Release 1.0
-is commit fa2c026.**
+The top's sign-off ends in SIGNOFF OPEN: every check passes, slack, DRC, LVS and IR included, and the
+only failure is the outline goal, listed in `signoff/pending` with the top strip's utilization; the top
+is therefore not signed off. `make signoff` from an empty build folder at 375ad71 (run 73) gave these
+verdicts with every project step passed. Release 1.0 is commit fa2c026.**
 
 Release 1.1 recovers the top band's area (`runs/fifth_pass.rst`, `runs/sixth_pass.rst`): the output
 buffer banks stand at the two ends of the band, the south pins at its centre, and 3 rows instead of 20
@@ -52,14 +53,15 @@ moved with the die's north edge. Release 1.0's pin order files are those at fa2c
 Figures come from the run and commit named in the last column; the runs are in `runs/README.rst`, release
 1.0's pass in `runs/fourth_pass.rst`, the band's in `runs/fifth_pass.rst` and release 1.1's in
 `runs/sixth_pass.rst`. Sign-off figures are those of `signoff run`, with parasitics extracted from the
-routed layout. Release 1.1's figures come from its release runs and run 72 on its databases at 375ad71; where a row gives a second figure, it is release 1.0's
+routed layout. Release 1.1's figures come from its release runs and runs 72 and 73 on its databases at
+375ad71; where a row gives a second figure, it is release 1.0's
 (runs 45 at cb03ce4 and 46 at fa2c026, the same databases). The partition is release 1.0's in both.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| readout clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.109 ns; top +0.035 ns (release 1.0: +0.150 ns) | release runs (375ad71); runs 45 and 46 |
+| readout clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.109 ns; top +0.035 ns (release 1.0: +0.150 ns) | release runs and run 73 (375ad71); runs 45 and 46 |
 | hold at the fast corner (1.32 V, -40 C) and every other corner | slack >= 0 | partition +0.040 ns; top +0.052 ns (release 1.0: +0.055 ns) | same runs |
-| flat timing of the top with the partitions' netlists | slack >= 0 in every mode and corner | func slow +0.035 ns, func fast +0.033 ns, scan shift fast +0.033 ns, scan shift slow +5.705 ns; the top's inputs into its registers +0.069 ns or more (`scan_in_i[17]` among them; release 1.0: +0.004 ns). Release 1.0: +0.150, +0.004, +0.004 and +4.208 ns | `scripts/flat_timing.tcl`, run 72 (5e9c79c); runs 45 and 46 |
+| flat timing of the top with the partitions' netlists | slack >= 0 in every mode and corner | func slow +0.035 ns, func fast +0.033 ns, scan shift fast +0.033 ns, scan shift slow +5.705 ns; the top's inputs into its registers +0.069 ns or more (`scan_in_i[17]` among them; release 1.0: +0.004 ns). Release 1.0: +0.150, +0.004, +0.004 and +4.208 ns | `scripts/flat_timing.tcl`, runs 72 (5e9c79c) and 73; runs 45 and 46 |
 | capacitance | <= 300 fF | both levels pass | sign-off, release runs |
 | pixels per cycle | >= 1004 | 1009 | bench workload, release runs |
 | output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, release runs |
@@ -67,18 +69,18 @@ routed layout. Release 1.1's figures come from its release runs and run 72 on it
 | partition cells | about 18,000 | 17,188 synthesized (BARREL_DEPTH 12), 26,147 placed | sign-off, release runs |
 | top cells | about 11,000 | 8,144 synthesized and 19,045 placed by sign-off's count, the 1,488 north strip buffers among them (release 1.0: 7,541 own synthesized and 17,021 placed by `make cell-breakdown`) | sign-off, release runs; run 45 |
 | utilization, partition | 52% | 50.9% routed | `scripts/check_floorplan.tcl`, runs 45 and 46 |
-| utilization, top strip | 54% | 34.8% routed (release 1.0: 24.2%); 35.4% is the bound of a band one output buffer bank high, listed (DR-12) | `scripts/check_floorplan.tcl` on release 1.1's databases; runs 45 and 46 |
+| utilization, top strip | 54% | 34.8% routed (release 1.0: 24.2%); 35.4% is the bound of a band one output buffer bank high, listed (DR-12) | `scripts/check_floorplan.tcl`, run 73; runs 45 and 46 |
 | die area | partition <= 1,575,000 um2; top <= 7,490,000 um2 | partition 1,574,899 um2; top 8,164,800 um2, 10,000 x 816.48 um (release 1.0: 8,807,400 um2), listed (DR-12) | sign-off goals, release runs; runs 45 and 46 |
 | nets across the output buffer banks at placement (west bank, centre, east bank) | reported | 51, 424, 50, the centre cut no longer passing a macro (release 1.0, banks at the centre: 255, 263, 265) | `scripts/band_crossing.tcl`, run 61, whose placement release 1.1 keeps byte for byte; run 46 |
 | channels between partitions | <= 20 um | 20 um | `scripts/check_floorplan.tcl`, release 1.1's databases |
 | static IR drop | <= 1.5% per level | partition 0.073% (VDD); top 1.30% from the 20 south feed points | sign-off ir, release runs |
 | power on the sustained workload | reported | partition 12.46 mW; top with its partitions 76.09 mW (release 1.0: 70.97 mW) | sign-off power, release runs |
-| clock spread of the registers (slow / fast) | reported | partition 0.292 / 0.130 ns; top 0.954 / 0.362 ns with six gated groups delayed on purpose (release 1.0: 0.743 / 0.329 ns), partition clk pins 0.058 ns apart (slow) | `make clock-report` on release 1.1's databases; runs 45 and 46 |
-| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | `scripts/audit_cells.tcl`, final stage of run 72 |
-| scan shift through every chain, selects low | pass | pass at both levels | `scripts/scan_shift.py`, runs 45 and 46 |
-| four-state run after reset | no unknown output | pass | `scripts/four_state.sh`, runs 45 and 46 |
+| clock spread of the registers (slow / fast) | reported | partition 0.292 / 0.130 ns; top 0.954 / 0.362 ns with six gated groups delayed on purpose (release 1.0: 0.743 / 0.329 ns), partition clk pins 0.074 ns apart (slow) | `make clock-report`, run 73; runs 45 and 46 |
+| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | `scripts/audit_cells.tcl`, run 73 |
+| scan shift through every chain, selects low | pass | pass at both levels | `scripts/scan_shift.py`, run 73 |
+| four-state run after reset | no unknown output | pass | `scripts/four_state.sh`, run 73 |
 | bench, coverage, mutants | pass | bench runs pass; lines and branches 100%; mutants 96.7% (partition) and 100% (top) | sign-off, release runs |
-| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top: every check passes, DRC and LVS included, and the outline goal is open (listed), so the release bars fail it on `goals` alone (release 1.0 the same) | release runs (375ad71); run 46 |
+| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top SIGNOFF OPEN: every check passes, DRC and LVS included, and the outline goal is open (listed), so the release bars fail it on `goals` alone (release 1.0 the same) | run 73 and release runs (375ad71); run 46 |
 
 ## Release 1.0
 
@@ -99,12 +101,13 @@ pending list states, and is not signed off.
 
 Release 1.1 is commit 375ad71. On it:
 
-1. `make NUM_THREADS=8 SIGNOFF_JOBS=2 signoff` from a fresh clone with an empty build folder (run 73)
-   was running when this was written; its synthesis, partition, placement and clock tree came out byte
-   for byte those of the release checkout below. Its verdicts go into `runs/sixth_pass.rst`.
+1. `make NUM_THREADS=8 SIGNOFF_JOBS=2 signoff` from a fresh clone with an empty build folder (run 73,
+   175 minutes): partition SIGNOFF PASS, top SIGNOFF OPEN (the outline goal), every project step passed
+   ("signoff: every step passed", exit 0).
 2. `make NUM_THREADS=8 ABSTRACT_SOURCE=9_final handoff`: the 24 views of both levels and their index
    (`build/handoff/index.csv`), written in a checkout of the same commit whose databases run 72 and the
-   stages after it built (`runs/sixth_pass.rst`).
+   stages after it built. Run 73's final databases, netlists and DEF of both levels are byte for byte
+   those (sha256), and its GDS files differ from them only in their date records (`runs/sixth_pass.rst`).
 3. `signoff run signoff/NAME.toml --release --out build/release/NAME` on each level in that checkout:
    `eoc_partition` SIGNOFF PASS; `eoc_top` SIGNOFF FAIL on `goals` alone (the outline, DR-12), since the
    release bars allow no open item; its DRC, LVS, slack and record passed.
