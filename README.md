@@ -25,7 +25,7 @@ Release 1.1 recovers the top band's area (`runs/fifth_pass.rst`, `runs/sixth_pas
 buffer banks stand at the two ends of the band, the south pins at its centre, and 3 rows instead of 20
 lie above the banks (doc/plan.rst, Top band). The nets crossing the banks fell from 255 and 265
 (release 1.0's placement) to 51 and 50 (run 61), the die from 10,000 x 880.74 um to 10,000 x 816.48 um
-(8,164,800 um2), and the top strip's utilization from 24.2% to 34.6%. The partition did not change.
+(8,164,800 um2), and the top strip's utilization from 24.2% to 34.8%. The partition did not change.
 
 The band's top first missed setup (-0.601 ns in run 61, -0.236 ns in run 68) on paths from the register
 tree into registers behind clock gates: the tool builds the gates a tree of their own, apart from the
