@@ -130,9 +130,10 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants`, places the
 partition and checks it (`scripts/check_placed.sh`, `scripts/check_floorplan.tcl`), runs
 `signoff run --early` on the placed partition and the synthesized top, and runs the reset injection
-bench and the partition stream check. From an empty build folder it took 20.0 minutes from a fresh clone
-with an empty HOME at commit 27d2d8a (20.9 minutes at 5bd9faa and 20.0 minutes at the release commit
-fa2c026, before the partition stream check; runs shared the machine each time). These are partial runs: the design counts as signed off
+bench and the partition stream check. From an empty build folder it took 20.5 minutes from a fresh clone
+with an empty HOME at commit 94beaed (20.8 minutes at bc590e3 and 20.0 minutes at 27d2d8a; 20.9 minutes at
+5bd9faa and 20.0 minutes at release 1.0's commit fa2c026, before the partition stream check; runs shared
+the machine each time). These are partial runs: the design counts as signed off
 only when a full `signoff run` of each level ends in SIGNOFF PASS and the project's own scripts pass.
 
 Other targets:
