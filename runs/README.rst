@@ -83,6 +83,7 @@ no.   level           run                                          stage       W
 71    eoc_top         run 68's first ECO round with a probe        extracted   -0.339      -1.008     +0.045    0            n/a       [10]
 72    eoc_top         useful skew at gated groups, port hold       extracted   +0.006      0          +0.052    0            416,969   [11]
 73    both            make signoff at 375ad71, release 1.1         sign-off    +0.035      0          +0.052    0            416,969   [11]
+74    both            make signoff at fa2c026, release 1.0 again   sign-off    +0.150      0          +0.055    0            386,814   [11]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -109,7 +110,7 @@ Records:
 
 11. ``sixth_pass.rst``: the worst path's clocks in run 68, useful skew for the top's gated register
     groups and hold margin at the top's ``clk`` inputs (run 72), the supply straps at the west die edge,
-    ``make signoff`` at ``375ad71`` (run 73) and release 1.1. Run 73 lists the top's figures at
+    ``make signoff`` at ``375ad71`` (run 73), release 1.1, and release 1.0 rebuilt from its commit (run 74). Run 73 lists the top's figures at
     sign-off; the partition's are those of runs 45 and 46, which it repeated.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by

@@ -188,6 +188,26 @@ utilization 34.8%, open under the pending list), both cell audits, the clock rep
 0.954 ns apart at the slow corner and 0.362 ns at the fast one, the partitions' clk pins 0.074 ns) and
 the partition stream check.
 
+Release 1.0 rebuilt (run 74)
+----------------------------
+
+``make NUM_THREADS=8 SIGNOFF_JOBS=1 signoff`` from a fresh clone of ``fa2c026`` (release 1.0) with an
+empty build folder, beside the work above, 195 minutes::
+
+   SIGNOFF PASS eoc_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 5049 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN eoc_top (not signed off): 29 passed; open: goals; not applicable: lock, frozen, rebuilt, faults
+   FLAT TIMING PASS: func slow, setup WNS 0.150 ns, ...
+   FLAT TIMING PASS: func fast, hold WNS 0.004 ns, ...
+   FLAT TIMING PASS: scan_shift slow, setup WNS 4.208 ns, ...
+   FLAT TIMING PASS: scan_shift fast, hold WNS 0.004 ns, ...
+   signoff: every step passed
+
+``record`` compared the top's figures with those that release 1.0 recorded (runs 45 and 46) and passed,
+and the flat timing gave runs 45 and 46's figures again. Its top's placement and tree stage are byte for
+byte those of run 63 (sha256). Release 1.0 therefore still rebuilds from its commit.
+
 What stays open
 ---------------
 

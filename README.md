@@ -39,8 +39,10 @@ straps back from the die edge, where the LEF view had shown supply pins on Metal
 The release runs are listed under Release 1.1 below.
 
 Release 1.0 (fa2c026) had the banks at the centre of the band and 20 rows above them; its sign-off and
-release runs are in `runs/fourth_pass.rst` (runs 45 and 46), and its top was rebuilt at its commit to
-global route with the same figures in run 63. A full rebuild of release 1.0 was not repeated after run 46.
+release runs are in `runs/fourth_pass.rst` (runs 45 and 46). It still rebuilds from its commit: run 74,
+`make NUM_THREADS=8 SIGNOFF_JOBS=1 signoff` from a fresh clone of fa2c026 with an empty build folder (195
+minutes), ended in partition SIGNOFF PASS and top SIGNOFF OPEN on the outline goal, with `record` passed
+against release 1.0's figures and every project step passed (`runs/sixth_pass.rst`).
 
 The band's pictures (`runs/band_*.png`) show release 1.0's band centre and its global-route congestion
 (run 63) and the new band's centre and west bank (run 66). The pin order files `doc/pins/*.csv` give
