@@ -5,7 +5,7 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-ci: ci-function ci-partition-place ci-early ci-floorplan reset-injection partition-stream
+ci: ci-function ci-partition-place ci-early ci-floorplan reset-injection snapshot-status partition-stream
 	@echo "ci: every step passed"
 
 ci-function:
@@ -34,3 +34,9 @@ reset-injection:
 	BENCH_OUT=$(CI_DIR) tb/reset_injection.sh
 
 .PHONY: reset-injection
+
+# snapshot handshake and STATUS timing around short readout resets, in Icarus for the same reason
+snapshot-status:
+	BENCH_OUT=$(CI_DIR) tb/snapshot_status.sh
+
+.PHONY: snapshot-status

@@ -54,6 +54,7 @@ module apb_registers
   logic length_clk;
   logic mask_last_clk;
   logic readout_in_reset;
+  logic readout_reset_seen_q;
   logic readout_reset_status;
 
   // setup phase capture
@@ -73,7 +74,11 @@ module apb_registers
 
   // readout reset state
   // readout_in_reset_i rises asynchronously to pclk, so every decision takes the synchronized
-  // copy. STATUS shows either, which keeps it high until the decisions have seen the release.
+  // copy. STATUS shows a register that samples the input at every edge, so that a read whose setup
+  // phase is sampled after the readout reset has asserted shows it, or the copy, which keeps the bit
+  // high until the decisions have seen the release. Both are pclk registers, so prdata changes only
+  // at pclk edges. The sampling register has the access phase to settle before the master samples
+  // prdata.
   sync_2ff #(
     .RESET_VALUE(1'b1)
   ) u_readout_reset_sync (
@@ -83,7 +88,15 @@ module apb_registers
     .data_o(readout_in_reset)
   );
 
-  assign readout_reset_status = readout_in_reset_i || readout_in_reset;
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_reset_seen_q <= 1'b1;
+    end else begin
+      readout_reset_seen_q <= readout_in_reset_i;
+    end
+  end
+
+  assign readout_reset_status = readout_reset_seen_q || readout_in_reset;
 
   // address decode and read mux
   assign word_address = address_q[11:2];

@@ -32,8 +32,6 @@ module eoc_top
 
   logic readout_rst_n;
   logic apb_rst_n;
-  logic load_reset_pins_n;
-  logic load_rst_n;
   logic holding_rst_n;
   logic readout_in_reset;
 
@@ -92,17 +90,8 @@ module eoc_top
     .rst_n_o(apb_rst_n)
   );
 
-  // the readout side of the snapshot handshake is cleared by either reset
-  assign load_reset_pins_n = rst_n && presetn;
-
-  reset_sync u_load_reset_sync (
-    .clk(clk),
-    .rst_n_i(load_reset_pins_n),
-    .test_mode_i(test_mode_i),
-    .rst_n_o(load_rst_n)
-  );
-
-  // the counter holding register follows the apb reset alone
+  // the counter holding register and the readout side of the snapshot handshake follow the apb
+  // reset alone
   reset_sync u_holding_reset_sync (
     .clk(clk),
     .rst_n_i(presetn),
@@ -168,7 +157,6 @@ module eoc_top
     .pclk(pclk),
     .apb_rst_n(apb_rst_n),
     .clk(clk),
-    .load_rst_n(load_rst_n),
     .holding_rst_n(holding_rst_n),
     .scan_en_i(scan_en_i),
     .start_i(snapshot_start),

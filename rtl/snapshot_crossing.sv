@@ -4,7 +4,6 @@ module snapshot_crossing
   input  logic pclk,
   input  logic apb_rst_n,
   input  logic clk,
-  input  logic load_rst_n,
   input  logic holding_rst_n,
   input  logic scan_en_i,
   input  logic start_i,
@@ -17,6 +16,7 @@ module snapshot_crossing
 );
 
   logic request_q;
+  logic withdrawn_q;
   logic acknowledge_sync;
   logic readout_in_reset;
   logic capture;
@@ -46,39 +46,49 @@ module snapshot_crossing
     .data_o(readout_in_reset)
   );
 
-  assign capture = request_q && acknowledge_sync;
+  // A readout reset withdraws the snapshot: the readable registers are not loaded. The request is
+  // still held until its acknowledge, and only the acknowledge ends it, so every acknowledge that
+  // reaches this side belongs to the request that is up. The readout side is not cleared by the
+  // readout reset and always completes the handshake. A copy that a readout reset cuts into is
+  // acknowledged at the next clk edge, after the reset has set readout_in_reset_i, so the
+  // synchronized copy here shows the reset no later than the synchronized acknowledge.
+  assign capture = request_q && acknowledge_sync && !withdrawn_q && !readout_in_reset;
 
-  // a readout reset withdraws the request. The readout side copies again only after it has seen
-  // the request low, so the holding registers stay still while an acknowledge from before the
-  // reset may still be seen here.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       request_q <= 1'b0;
+      withdrawn_q <= 1'b0;
     end else if (start_i) begin
       request_q <= 1'b1;
-    end else if (capture || readout_in_reset) begin
-      request_q <= 1'b0;
+      withdrawn_q <= 1'b0;
+    end else if (request_q) begin
+      if (acknowledge_sync) begin
+        request_q <= 1'b0;
+        withdrawn_q <= 1'b0;
+      end else if (readout_in_reset) begin
+        withdrawn_q <= 1'b1;
+      end
     end
   end
 
   assign busy_o = request_q || acknowledge_sync;
 
   // readout side
-  // after a reset the request counts as seen until it has been low, and the acknowledge rises
-  // one edge after the copy, so a copy that a readout reset cut into is never acknowledged
+  // cleared by the apb reset alone. After it the request counts as seen until it has been low, and
+  // the acknowledge rises one edge after the copy and falls once the request has been seen low.
   sync_2ff #(
     .RESET_VALUE(1'b1)
   ) u_request_sync (
     .clk(clk),
-    .rst_n(load_rst_n),
+    .rst_n(holding_rst_n),
     .data_i(request_q),
     .data_o(request_sync)
   );
 
   assign take = request_sync && !request_seen_q;
 
-  always_ff @(posedge clk or negedge load_rst_n) begin
-    if (!load_rst_n) begin
+  always_ff @(posedge clk or negedge holding_rst_n) begin
+    if (!holding_rst_n) begin
       request_seen_q <= 1'b1;
       copied_q <= 1'b0;
       acknowledge_q <= 1'b0;
@@ -90,8 +100,8 @@ module snapshot_crossing
   end
 
   // holding registers in clk, readable registers in pclk
-  // the holding registers are cleared by the apb reset alone, so that a readout reset cannot
-  // change them while the apb side loads them
+  // the holding registers are cleared by the apb reset alone, like the readout side, so that a
+  // readout reset cannot change them while the apb side loads them
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
     logic [31:0] hit_holding_q;
     logic [31:0] overflow_holding_q;

@@ -126,14 +126,14 @@ reason = "request and acknowledge of the configuration load and the counter snap
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_load_reset_sync.meta_q", "u_load_reset_sync.sync_q", "u_readout_reset_sync.meta_q", "u_readout_reset_sync.sync_q"]
+to = ["u_readout_reset_sync.meta_q", "u_readout_reset_sync.sync_q"]
 modes = ["func"]
 reason = "readout reset pin, asserted asynchronously and released through reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset_sync.meta_q", "u_apb_reset_sync.sync_q", "u_holding_reset_sync.meta_q", "u_holding_reset_sync.sync_q", "u_load_reset_sync.meta_q", "u_load_reset_sync.sync_q"]
+to = ["u_apb_reset_sync.meta_q", "u_apb_reset_sync.sync_q", "u_holding_reset_sync.meta_q", "u_holding_reset_sync.sync_q"]
 modes = ["func"]
 reason = "APB reset pin, asserted asynchronously and released through reset synchronizers"
 
