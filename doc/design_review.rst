@@ -166,11 +166,13 @@ design and who received only the requirements, the plan and the interface specif
        reset just before a pclk edge could load some of the eight counter registers and not others, or
        half-write a mask register.
      - medium
-     - Every APB decision uses a copy of the reset state synchronized into pclk, the snapshot acknowledge
-       rises one clk edge after the copy and only from a copy that no reset has touched (Resets of one
-       domain). The configuration crossing's reload request uses a synchronized copy as well.
+     - Every APB decision uses a copy of the reset state synchronized into pclk. The snapshot acknowledge
+       rises one clk edge after the copy, and a copy that a readout reset cut into is never loaded,
+       because the APB side sees the reset no later than the acknowledge and withdraws the snapshot
+       (Resets and configuration reload). The configuration crossing's reload request uses a
+       synchronized copy as well.
      - ``+test=config_reset``, ``+test=readout_reset`` (resets swept in 1 ns steps around loads and
-       snapshots)
+       snapshots), ``tb/snapshot_status.sh``
    * - DR-17
      - An APB reset within the setup window of the clk edge that copies the configuration could leave a
        mix of old and reset bits in the shadow registers.
@@ -207,9 +209,9 @@ design and who received only the requirements, the plan and the interface specif
      - medium
      - The configuration crosses from APB-side transfer registers without reset, loaded only in the cycle
        a load starts and held until the handshake has ended, so the readout side copies stable data and
-       is reset by the readout reset alone (Configuration reload). The snapshot side needed no change,
-       because its holding registers ignore the readout reset and a copy that a readout reset cuts into is
-       never acknowledged.
+       is reset by the readout reset alone (Configuration reload). On the snapshot side the holding
+       registers and the handshake's readout side ignore the readout reset, and a copy that a readout
+       reset cuts into is never loaded into the readable registers (DR-27).
      - ``tb/reset_injection.sh`` forces unknown and mixed values onto the crossing inputs after 200 APB
        resets and 120 readout resets, and checks at every pclk edge that the transfer registers load
        only while no request or acknowledge is up (seen to fail with registers that also load while a
@@ -232,9 +234,9 @@ Review of the top band
 ======================
 
 After release 1.0 the output buffer banks moved from the centre of the south edge to its two ends, the
-south pins to the centre, and the rows above the banks from 20 to 3 (Top band in the specification). A
-reviewer who had no part in the change received the requirements, the changed specification and the
-flow scripts, and recomputed the floorplan, the bus timing and the grid.
+south pins to the centre, and the rows above the banks from 20 to 3 (Top band in the specification). The
+floorplan, the bus timing and the grid were recomputed from the requirements, the changed specification
+and the flow scripts alone.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +298,54 @@ flow scripts, and recomputed the floorplan, the bus timing and the grid.
      - The item requires the west bank flush with the core's west edge and the east bank within a site
        of its east edge.
      - fails on release 1.0's placement, passes on run 60
+
+Findings on the design as built
+===============================
+
+DR-27 to DR-29 were found in release 1.1. Each is covered by a test that fails on release 1.1 (RTL
+revision 1, commit af48727 for the RTL) and passes on revision 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the specification, or reason for none
+     - covered by
+   * - DR-27
+     - ``rst_n`` low for 11.5 ns just after a pclk edge P, and a ``SNAPSHOT`` write completing at P+2,
+       which the slave accepts because its copy of the reset state has not risen yet. The APB side dropped
+       the request at P+3 on its own copy, while the readout side, already out of reset, copied and
+       acknowledged it. ``snapshot_busy`` fell one edge after the write and rose again without one, and a
+       second ``SNAPSHOT`` accepted at P+5 took that acknowledge as its own and loaded the readable
+       registers from the old copy or from one still changing.
+     - high
+     - Only the acknowledge ends a snapshot request, and a readout reset seen while it is up withdraws the
+       snapshot without loading the readable registers. The handshake's readout side follows the APB
+       reset alone, so it completes every request (Resets and configuration reload). The configuration
+       request already ended only at its acknowledge and needed no change.
+     - ``tb/snapshot_status.sh`` ``+test=handshake``: writes at every edge after resets of 8 to 20 ns,
+       checking each rise and fall of ``snapshot_busy`` and the clk edge of every copy loaded (fails on
+       revision 1 with busy falling one edge after the write and rising with no write)
+   * - DR-28
+     - ``STATUS`` reads back to back with ``rst_n`` falling inside an access phase. ``prdata`` changed from
+       0x0 to 0x4 at the moment ``rst_n`` fell, because bit 2 was decoded from the status flop that the
+       readout reset sets asynchronously, against the APB rule that transfers are timed by the rising
+       edge of PCLK (AMBA 3 APB Protocol Specification v1.0, PCLK).
+     - medium
+     - Bit 2 is the OR of a register that samples the status at every pclk edge and the synchronized
+       copy, so ``prdata`` changes only at pclk edges (Resets and configuration reload, and the
+       interface's APB protocol).
+     - ``tb/snapshot_status.sh`` ``+test=status``: 400 resets across the pclk period, ``prdata`` and
+       ``pslverr`` compared between edges (fails on revision 1 with changes 0.6 to 24.3 ns after an edge)
+   * - DR-29
+     - Flat timing of the top with the partitions' netlists timed setup only at the slow corner and hold
+       only at the fast one, and the views' distance was measured for hold at the fast corner only. At
+       the partition boundary the slow corner is hold-critical, because the unshared clock path to a
+       partition register is more than twice as long there.
+     - medium
+     - Every flat session times setup and hold, in both modes and both corners, and the view distance
+       compares both checks, hold at the slow corner included.
+     - ``make flat-timing`` and ``make abstract-distance`` on the routed top (runs/seventh_pass.rst)

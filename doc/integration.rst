@@ -244,6 +244,10 @@ are asynchronous. Both enter on the south edge, each driven in the constraints b
 ``clk`` feeds a balanced trunk to the four partition clock pins and the tree of the top's registers, and
 ``pclk`` feeds the APB slave alone.
 
+``pclk`` may have any period of 25 ns or more, and it may stop and start again at any time. The readout
+domain runs on with its shadow configuration meanwhile, and a load or snapshot in progress completes once
+``pclk`` runs.
+
 The table gives the clock arrival after the clock pin, from the flow's clock report (``make clock-report``)
 on the extracted routed databases of run 45. A partition's register arrival is the arrival at its clock
 pin plus the partition's insertion delay, 2.125 ns (slow) and 0.947 ns (fast) from its clock pin to the

@@ -101,7 +101,8 @@ n+2   captures ``col_data_i``                         clears the pixels that it 
 A selected column is always captured, because reading resets its pixels. At most one bit of
 ``col_select_o`` is set at a time, and the partition raises one select per cycle at most.
 ``ts_query_o`` matters only at an edge that loaded a select or a map query, and the matrix may drive
-anything on ``col_data_i`` after any other edge.
+anything on ``col_data_i`` after any other edge and anything on ``col_fast_or_i`` after every edge but e+3
+(see `Window close and map query`_).
 
 Window close and map query
 --------------------------
@@ -171,7 +172,8 @@ exactly ``WINDOW_LENGTH`` cycles apart (8 cycles for values below 8). ``window_s
 every edge while the readout domain is out of reset. A strobe sampled at edge k reaches the partitions
 as a close at edge k+3 when the minimum length is already met in the cycle after edge k, and otherwise
 three edges after the cycle in which it is met. A strobe sampled while ``CONTROL.strobe_enable`` is 0 is
-ignored and not remembered, and a pending strobe is dropped when ``strobe_enable`` is cleared.
+ignored and not remembered, and a pending strobe is dropped when ``strobe_enable`` is cleared. A strobe
+sampled at the edge that applies a configuration load follows the new ``strobe_enable``.
 
 APB protocol
 ============
@@ -210,10 +212,11 @@ transfer that gets PSLVERR.
 
 Every other transfer succeeds, and a read of ``SNAPSHOT`` returns 0.
 
-``STATUS.readout_in_reset`` rises as soon as the readout reset asserts, but the slave takes the
-conditions above from a copy synchronized into ``pclk``. A transfer that completes at one of the first
-three rising ``pclk`` edges after the readout reset asserts may therefore be served as if the readout
-domain were running. The bit and the copy fall together.
+A ``STATUS`` read whose setup phase is sampled at a rising ``pclk`` edge more than 5 ns after ``rst_n``
+falls shows ``readout_in_reset`` = 1. The slave takes the conditions above from a copy of the readout
+reset state synchronized into ``pclk``, which rises later. A transfer that completes at one of the first
+three rising ``pclk`` edges after ``rst_n`` falls may therefore be served as if the readout domain were
+running. The bit and the copy fall together.
 
 Register map
 ============
@@ -266,14 +269,18 @@ Addresses are byte addresses, word aligned. Unlisted bits read 0 and ignore writ
      - snapshot of the overflow counter of sub-matrix p
 
 After an APB reset ``STATUS`` reads ``load_busy`` = 1 until the reload has finished and ``snapshot_busy``
-= 0. ``readout_in_reset`` reads 1 in a transfer that completes at the fourth rising ``pclk`` edge after
-``presetn`` rises, and as the readout domain stands from then on. ``readout_in_reset`` is 1 while
-``rst_n`` is low, while its synchronizer has not released, and for four ``pclk`` edges after that.
+= 0. A transfer that completes at the fifth rising ``pclk`` edge after ``rst_n`` falls, or later, reads
+``load_busy`` = 1 until the reload after that readout reset has finished. ``readout_in_reset`` reads 1 in
+a transfer that completes at the fourth rising ``pclk`` edge after ``presetn`` rises, and as the readout
+domain stands from then on. ``readout_in_reset`` is 1 while ``rst_n`` is low and while its synchronizer
+has not released. A transfer that completes at one of the first four rising ``pclk`` edges after the
+readout domain leaves reset reads 1, and a later one reads 0.
 
 The hit word counter of sub-matrix p counts every hit word that partition p writes into its first-level
 barrel, which is every unmasked hit word that will appear in the output, counted earlier. The overflow
 counter counts the deferred closes during which the top's registered copy of that partition's ``hold_o``
-was 1. Both are 32 bits wide, wrap, and are cleared by the readout reset.
+was 1. A deferral is counted at the ``clk`` edge before the one at which its close would have reached the
+partitions. Both are 32 bits wide, wrap, and are cleared by the readout reset.
 
 Configuration load
 ------------------
@@ -285,6 +292,9 @@ configuration at one ``clk`` edge between the write and the fall of ``load_busy`
 window generator uses the new control bits and length, and the partitions take the new mask bits at
 their next selects. A column already selected keeps the mask bit it was selected with.
 
+With both clocks at their functional periods, ``load_busy`` falls within 11 ``pclk`` edges of the edge
+that completes the write.
+
 Counter snapshot
 ----------------
 
@@ -292,7 +302,8 @@ A successful write to ``SNAPSHOT`` sets ``snapshot_busy``. The readout domain co
 at one ``clk`` edge after the write, and the eight readable registers then change together at one
 ``pclk`` edge while ``snapshot_busy`` is still 1. Once ``snapshot_busy`` has fallen, the readable
 registers hold that copy, unless a readout reset has withdrawn the snapshot (see `Where requests
-meet`_).
+meet`_). With both clocks at their functional periods, ``snapshot_busy`` falls within 9 ``pclk`` edges
+of the edge that completes the write.
 
 Resets at the ports
 ===================

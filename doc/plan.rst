@@ -76,9 +76,10 @@ removed, or at a window's first select the next window. The next window is the o
 which the sweeper reads ahead of time into a register at the macro outputs, or the captured map itself
 when that is the oldest window not yet read ahead. This is the case while the map is written into an
 empty scan buffer, while it is the buffer's only entry and while its own read is under way, and taking
-the map counts as its read. An idle sweeper therefore loads a window's first select 5 edges after the
-edge that samples its close, and a sweeper still on the window before when the map is captured loses no
-edge between the two but to a map query. From a backlog in the scan buffer, a window with a single select or an empty map
+the map counts as its read. An idle sweeper, one that has loaded every select of the earlier windows by
+the close edge, therefore loads a window's first select 5 edges after the edge that samples its close,
+and a sweeper still on the window before when the map is captured loses no edge between the two but to
+a map query. From a backlog in the scan buffer, a window with a single select or an empty map
 is followed by one idle edge, because the read ahead takes two cycles.
 
 The sweeper raises one bit of ``col_select_o`` per cycle for each fired column in ascending order, with
@@ -282,9 +283,11 @@ Hold threshold
 ==============
 
 A partition counts as pending every window whose close it has seen and whose last entry has not yet
-entered the column queue. The matrix holds hits of every pending window and of the open window, each
-under its own 8-bit stamp, so at most 255 windows may be pending. ``hold_o`` is registered and high while
-the pending count is at least ``HOLD_THRESHOLD`` (252).
+entered the column queue. A window stops counting as pending at the second edge after its last select,
+and an empty window at the second edge after its marker's slot, the first edge after its map query that
+loads ``ts_query_o`` with its stamp and no select. The matrix holds hits of every pending window and of
+the open window, each under its own 8-bit stamp, so at most 255 windows may be pending. ``hold_o`` is
+registered and high while the pending count is at least ``HOLD_THRESHOLD`` (252).
 
 The loop from a close to the deferral of a later close takes 5 cycles. When the partition takes a close at
 edge e, its pending count changes at e, ``hold_o`` at e+1, the top's copy of ``hold_o`` at e+2, the window
@@ -376,7 +379,8 @@ Throughput
 Each partition reads one column of 256 pixels per cycle, and the output carries one word per cycle. The
 map query and a scan buffer read that loses to a map write each cost at most one sweep cycle per window,
 1.5% of the sweep at the default window of 133 cycles, and the change from one window to the next costs
-no other cycle. The testbench prints these figures:
+no other cycle, except the idle edge after a window with a single select or an empty map taken from a
+backlog (see `Partition`_). The testbench prints these figures:
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +392,8 @@ no other cycle. The testbench prints these figures:
    * - ``FIGURE pixels_per_cycle``
      - ``+test=workload``
      - the sum over the four partitions of 256 times the edges that load a column select, divided by the
-       edges at which a fired column of a window whose map has been captured is still unselected,
+       edges, counted once for the chip, at which a fired column of any sub-matrix is still unselected
+       in a window whose map has been captured,
        counted while ``ser_ready_i`` is high in the sweep phases of the run
      - at least 1,004
    * - ``FIGURE out_words_per_cycle``
@@ -482,10 +487,10 @@ Resets and configuration reload
 
 ``rst_n`` resets the readout domain (``clk``) and ``presetn`` the APB domain (``pclk``). Both assert
 asynchronously and are released through a two-stage ``reset_sync`` in the top. The synchronized readout
-reset is the partitions' ``rst_n``. A second ``reset_sync`` in the ``clk`` domain, asserted by either
-reset pin, clears the readout side of the snapshot handshake, and a third, asserted by ``presetn`` alone,
-clears the counter holding register. The readout side of the configuration handshake follows the
-readout reset alone. In test mode every synchronizer passes its reset pin straight through.
+reset is the partitions' ``rst_n``. A second ``reset_sync`` in the ``clk`` domain, asserted by ``presetn``
+alone, clears the readout side of the snapshot handshake and the counter holding register. The readout
+side of the configuration handshake follows the readout reset alone. In test mode every synchronizer
+passes its reset pin straight through.
 
 A readout reset alone returns every readout register but the counter holding register (see below) to its
 reset value. The queued windows are discarded, the stamps start again from 0, the counters clear, the
@@ -513,8 +518,8 @@ handshake has finished, so they hold still from before the request rises until t
 been seen low again. Configuration writes are refused while ``STATUS.load_busy`` is set, which covers
 the whole sequence. A readout reset seen at any time during a load owes another complete load, which
 starts only after ``readout_in_reset`` has fallen. The APB side decides this from a copy of
-``readout_in_reset`` synchronized into ``pclk``, because the status rises asynchronously with the
-readout reset.
+``readout_in_reset`` synchronized into ``pclk``, because the readout reset state reaches ``pclk`` from a
+flop that the reset sets asynchronously.
 
 An asynchronous clear that reaches the enable of a clock gate at an arbitrary time can let the bank
 behind it take part of its bits. The transfer registers therefore have no reset, and the readout side
@@ -537,17 +542,26 @@ The readout reset state reaches ``pclk`` through a ``sync_2ff`` that the readout
 asynchronously, so that a reset shorter than a ``pclk`` cycle is still seen. Its output changes
 asynchronously to ``pclk`` when it rises, so the APB slave's decisions (PSLVERR and the write enables of
 the configuration registers) and the withdrawal of a snapshot take a copy passed through a second
-``sync_2ff``, which follows the first by two ``pclk`` edges. The ``STATUS`` bit shows either of the two,
-so it rises with the reset and falls together with the copy.
+``sync_2ff``, which follows the first by two ``pclk`` edges. The ``STATUS`` bit is the OR of that copy and
+a register that samples the first ``sync_2ff`` at every ``pclk`` edge. A read whose setup phase is
+sampled after the reset asserted therefore shows it, the bit falls together with the copy, and
+``prdata`` changes only at ``pclk`` edges. The sampling register has the access phase to settle before
+the master samples ``prdata``.
 
 A counter snapshot uses the same kind of handshake. The readout side copies all eight counters at one
-edge into a holding register and raises the acknowledge one edge later, from flops that either reset
-clears. A copy that a readout reset cuts into is therefore never acknowledged. The APB side loads the
-eight readable registers at the edge at which it sees the acknowledge while its request is still set. The
-holding register is cleared by the APB reset alone, which holds the readable registers in reset at the
-same time. A readout reset withdraws the request, and after either reset the readout side copies again
-only once it has seen the request low, so the holding register stays still while the APB side may
-still see an acknowledge from before the reset.
+edge into a holding register and raises the acknowledge one edge later. The APB side loads the eight
+readable registers at the edge at which it sees the acknowledge while its request is still set, and
+drops the request at that edge. Only the acknowledge ends a request, so every acknowledge that the APB
+side sees belongs to the request that is up, and ``snapshot_busy`` falls once for each accepted write.
+The readout side and the holding register are cleared by the APB reset alone, which holds the readable
+registers in reset at the same time. The readout side therefore completes every handshake through a
+readout reset, and the holding register changes only at the copy for a request that is up.
+
+A readout reset withdraws the snapshot. If the APB side's synchronized copy of ``readout_in_reset`` is 1
+at any edge while its request is up, the readable registers are not loaded for that request, and the
+handshake runs to its end. A copy that a readout reset cuts into is acknowledged at the next ``clk``
+edge, after the reset has set the status. Both pass a two-stage synchronizer into ``pclk``, so the APB
+side sees the reset no later than the acknowledge, and such a copy is never loaded.
 
 Clock-domain crossings
 ======================
@@ -558,15 +572,15 @@ signal                                from      to        scheme
 ``rst_n``                             pin       ``clk``   ``reset_sync``, asynchronous assertion, release
                                                           after two ``clk`` edges
 ``presetn``                           pin       ``pclk``  ``reset_sync``, the same on ``pclk``
-``rst_n`` and ``presetn`` combined    pins      ``clk``   ``reset_sync`` clearing the readout side of the
-                                                          snapshot handshake
 ``presetn``                           pin       ``clk``   ``reset_sync`` clearing the counter holding
-                                                          register
+                                                          register and the readout side of the snapshot
+                                                          handshake
 synchronized readout reset            ``clk``   ``pclk``  ``sync_2ff`` set asynchronously by the readout
                                                           reset, giving ``readout_in_reset``
 ``readout_in_reset``                  ``pclk``  ``pclk``  ``sync_2ff`` in the APB slave and one in the
                                                           snapshot handshake, for the APB decisions,
-                                                          because the input rises asynchronously
+                                                          because the input rises asynchronously, and
+                                                          a sampling register for ``STATUS``
 configuration request                 ``pclk``  ``clk``   ``sync_2ff``, four-phase handshake
 configuration acknowledge             ``clk``   ``pclk``  ``sync_2ff``
 configuration data, 218 bits          ``pclk``  ``clk``   transfer registers without reset, loaded one
@@ -595,11 +609,11 @@ clock       ``func``  ``scan_shift``  domain
 ==========  ========  ==============  ====================================================
 
 ``clk`` comes from the serializer's PLL and ``pclk`` from the chip controller, and the two are
-asynchronous. Setup uncertainty is 0.2 ns and hold uncertainty 50 ps. Setup and hold are signed off at
-slow_1p08V_125C with 5% OCV, and hold also at fast_1p32V_m40C. The kit's SRAM views exist for the fast
-corner only at -55 C (fast_1p32V_m55C), and they are used in that corner with the -40 C cell library.
-In ``scan_shift`` the case analysis holds ``scan_en_i`` and ``test_mode_i`` at 1, and the functional port
-budgets do not apply.
+asynchronous. ``pclk`` may have any period of 25 ns or more. Setup uncertainty is 0.2 ns and hold
+uncertainty 50 ps. Setup and hold are signed off at slow_1p08V_125C with 5% OCV, and hold also at
+fast_1p32V_m40C. The kit's SRAM views exist for the fast corner only at -55 C (fast_1p32V_m55C), and they
+are used in that corner with the -40 C cell library. In ``scan_shift`` the case analysis holds
+``scan_en_i`` and ``test_mode_i`` at 1, and the functional port budgets do not apply.
 
 Scan and clock gating
 =====================
