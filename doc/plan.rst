@@ -55,6 +55,25 @@ at depth 8, 17,742 at 12, 18,495 at 13 and 20,426 at 16, so the depth stays at 1
 17,188 at 12. It can never be below 8, because one column
 can put eight words into one barrel.
 
+RTL revisions
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - revision
+     - commits
+     - change
+   * - 1
+     - up to ``af48727``
+     - the RTL of releases 1.0 (``fa2c026``) and 1.1 (``375ad71``)
+   * - 2
+     - from ``c8ec580``
+     - top only: the snapshot request ends only at its acknowledge, the handshake's readout side follows
+       the APB reset, and ``STATUS.readout_in_reset`` comes from ``pclk`` registers (see `Resets and
+       configuration reload`_). The partition is unchanged.
+
 Data path
 =========
 
