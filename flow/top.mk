@@ -153,10 +153,11 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
 # timing and electrical ECO on the extracted parasitics of the detailed route (TOP_ECO=0 skips it)
 # The ECO times the nets that it changes on placement estimates, so its result is known only once
 # extracted: run 60's ECO left -0.281 ns so estimated, which extracted at -0.427 ns, and run 61's
-# -1.132 ns, which extracted at -0.601 ns. A second round (8_eco2) starts from the first round's
-# database and its extraction (TOP_ECO_ROUNDS=1 leaves it out).
+# -1.132 ns, which extracted at -0.601 ns. Each later round (8_eco2, 8_eco3) starts from the round
+# before and its extraction. Run 75's second round left +0.108 ns so estimated, which extracted at
+# -0.051 ns on a hit counter's carry chain, so three rounds run (TOP_ECO_ROUNDS=1 or 2 leave some out).
 TOP_ECO ?= 1
-TOP_ECO_ROUNDS ?= 2
+TOP_ECO_ROUNDS ?= 3
 TOP_ECO_LAST := $(word $(TOP_ECO_ROUNDS),8_eco 8_eco2 8_eco3)
 ifeq ($(TOP_ECO_LAST),)
 $(error TOP_ECO_ROUNDS is 1, 2 or 3, not $(TOP_ECO_ROUNDS))
