@@ -338,6 +338,8 @@ if {$level eq "eoc_top"} {
   source flow/top/useful_skew.tcl
   skew_gated_groups 0.3 0.13 6
   restore_parasitics
+  skew_registers 0.1 0.13 3
+  restore_parasitics
   report_slack "useful skew"
 }
 

@@ -174,7 +174,8 @@ $(TOP_ROUTE_SPEF) &: $(TOP_DIR)/8_route_extract.stamp
 	$(call run_logged,$(TOP_DIR)/8_route_extract.log,$(TOP_ENV) ROUTE_STAGE=8_route $(OPENROAD) flow/extract.tcl)
 	@grep -E "^extracted" $(TOP_DIR)/8_route_extract.log
 
-$(TOP_DIR)/8_eco.stamp: $(TOP_DIR)/8_route.odb $(TOP_ROUTE_SPEF) flow/eco.tcl flow/top/trunk_balance.tcl $(TOP_INPUTS) FORCE
+$(TOP_DIR)/8_eco.stamp: $(TOP_DIR)/8_route.odb $(TOP_ROUTE_SPEF) flow/eco.tcl flow/top/trunk_balance.tcl \
+  flow/top/useful_skew.tcl $(TOP_INPUTS) FORCE
 	$(call content_stamp)
 
 $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco.stamp
@@ -207,7 +208,7 @@ $(addprefix $(TOP_DIR)/$(2)_,slow.spef fast.spef typ.spef) &: $(TOP_DIR)/$(2)_ex
 	@grep -E "^extracted" $(TOP_DIR)/$(2)_extract.log
 
 $(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(2).odb $(addprefix $(TOP_DIR)/$(2)_,slow.spef fast.spef typ.spef) flow/eco.tcl \
-  flow/top/trunk_balance.tcl $(TOP_INPUTS) FORCE
+  flow/top/trunk_balance.tcl flow/top/useful_skew.tcl $(TOP_INPUTS) FORCE
 	$$(call content_stamp)
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp

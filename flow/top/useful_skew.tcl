@@ -159,3 +159,92 @@ proc skew_gated_groups {target stage max_stages} {
   puts "useful skew: $below of [llength $candidates] gated groups below [ns $target] ns, $added stages"
   return $added
 }
+
+# Useful skew for single registers
+#
+# A path inside one gated group keeps its skew above. In run 75 the carry chain of a hit counter
+# (overflow_count[32] to [63], one group) missed setup by 0.051 ns on the second round's extraction,
+# and the round's repair, which judged its pin swaps on estimated nets, read +0.108 ns and extracted at
+# -0.065 ns. A register whose worst setup path in is below the target gets sg13g2_buf_2 stages in
+# front of its own clock pin while the lesser of its slack in and its slack out grows, as above. The
+# register's path to itself moves with both ends, so it is left out of both slacks.
+
+proc register_slacks {inst} {
+  set name [get_full_name $inst]
+  set into 1e-6
+  foreach path_end [find_timing_paths -to $inst -path_delay max -scenes slow -sort_by_slack \
+      -group_path_count 20 -endpoint_path_count 20] {
+    if {[path_start_name $path_end] ne $name} {
+      set into [expr {min($into, [$path_end slack])}]
+    }
+  }
+  set out 1e-6
+  foreach path_end [find_timing_paths -from $inst -path_delay max -scenes slow -sort_by_slack \
+      -group_path_count 20 -endpoint_path_count 1] {
+    set end_inst [[$path_end pin] instance]
+    if {$end_inst eq "NULL" || $end_inst eq "" || [get_full_name $end_inst] ne $name} {
+      set out [expr {min($out, [$path_end slack])}]
+    }
+  }
+  return [list $into $out]
+}
+
+proc skew_registers {target stage max_stages} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set target [expr {$target * 1e-9}]
+  set stage [expr {$stage * 1e-9}]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -sort_by_slack -slack_max $target \
+      -group_path_count 100 -endpoint_path_count 1] {
+    set pin [sta::sta_to_db_pin [$path_end pin]]
+    if {$pin eq "NULL" || [string match *dbBTerm* $pin]} continue
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match sg13g2_*lgcp_* [$master getName]]} continue
+    if {[$inst findITerm CLK] eq "NULL" || [$inst getName] in $names} continue
+    lappend names [$inst getName]
+  }
+  set added 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    set timer [timer_inst $inst]
+    lassign [register_slacks $timer] into out
+    set first [list $into $out]
+    set stages 0
+    while {$stages < $max_stages && $into < $target
+           && min($into + $stage, $out - $stage) > min($into, $out)} {
+      lassign [$clock_iterm getAvgXY] ok x y
+      set clock_pin [sta::find_pin [$clock_iterm getName /]]
+      set driver_net [$clock_pin net]
+      set driver_db_net [$clock_iterm getNet]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $clock_pin] \
+        -buffer_name clkskew_register -net_name clknet_skew_register \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+      est::estimate_parasitic_net $driver_net
+      est::estimate_parasitic_net [$clock_pin net]
+      sta::delays_invalid
+      lassign [register_slacks $timer] new_into new_out
+      if {min($new_into, $new_out) < min($into, $out) + 5e-12} {
+        set buffer_inst [sta::sta_to_db_inst $buffer]
+        set stage_net [$clock_iterm getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect $driver_db_net
+        odb::dbInst_destroy $buffer_inst
+        odb::dbNet_destroy $stage_net
+        est::estimate_parasitic_net $driver_net
+        sta::delays_invalid
+        break
+      }
+      set into $new_into
+      set out $new_out
+      incr stages
+      incr added
+    }
+    puts [format "useful skew: register %s, %d stages, into %s to %s ns, out of %s to %s ns" $name $stages \
+      [ns [lindex $first 0]] [ns $into] [ns [lindex $first 1]] [ns $out]]
+  }
+  puts "useful skew: [llength $names] registers below [ns $target] ns, $added stages"
+  return $added
+}
