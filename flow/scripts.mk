@@ -1,7 +1,8 @@
 # flat timing
-# Each session times the top with the four partitions as their own netlist. Set the SPEF
-# variables empty and name the placed databases (FLAT_TOP_ODB, FLAT_PARTITION_ODB) to run on
-# placement estimates, which never pass.
+# Each session times setup and hold of the top with the four partitions as their own netlist, and
+# fails if either has negative slack. Set the SPEF variables empty and name the placed databases
+# (FLAT_TOP_ODB, FLAT_PARTITION_ODB) to run on placement estimates, which never pass.
+# FLAT_SDC_ADDITION names a file that is read after the mode's SDC (tests/cases/).
 FLAT_DIR ?= build/flat_timing
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/9_final.v
 FLAT_PARTITION_NETLIST ?= $(PARTITION_DIR)/9_final.v
@@ -11,14 +12,17 @@ FLAT_PARTITION_SPEF_SLOW ?= $(PARTITION_DIR)/9_final_slow.spef
 FLAT_PARTITION_SPEF_FAST ?= $(PARTITION_DIR)/9_final_fast.spef
 FLAT_TOP_ODB ?=
 FLAT_PARTITION_ODB ?=
+FLAT_SDC_ADDITION ?=
 FLAT_SESSIONS := func_slow func_fast scan_shift_slow scan_shift_fast
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) \
   $(FLAT_PARTITION_SPEF_SLOW) $(FLAT_PARTITION_SPEF_FAST) $(FLAT_TOP_ODB) $(FLAT_PARTITION_ODB) \
-  constraints/$(TOP)_func.sdc constraints/$(TOP)_scan_shift.sdc scripts/flat_timing.tcl $(COMMON_TCL) $(APPROVED)
+  $(FLAT_SDC_ADDITION) constraints/$(TOP)_func.sdc constraints/$(TOP)_scan_shift.sdc scripts/flat_timing.tcl \
+  $(COMMON_TCL) $(APPROVED)
 FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST) \
   PARTITION_SPEF_SLOW=$(FLAT_PARTITION_SPEF_SLOW) PARTITION_SPEF_FAST=$(FLAT_PARTITION_SPEF_FAST) \
-  TOP_ODB=$(FLAT_TOP_ODB) PARTITION_ODB=$(FLAT_PARTITION_ODB) ESTIMATE_DIR=$(FLAT_DIR)
+  TOP_ODB=$(FLAT_TOP_ODB) PARTITION_ODB=$(FLAT_PARTITION_ODB) SDC_ADDITION=$(FLAT_SDC_ADDITION) \
+  ESTIMATE_DIR=$(FLAT_DIR)
 
 # session name MODE_CORNER
 flat_corner = $(lastword $(subst _, ,$(1)))
@@ -32,7 +36,8 @@ $(FLAT_PASSES:.pass=.stamp): $(FLAT_DIR)/%.stamp: $(FLAT_INPUTS) FORCE
 	$(call content_stamp,$(FLAT_ENV))
 
 # The report stays when a session fails. Only a pass writes the marker, so a failed session
-# runs again at the next call.
+# runs again at the next call. The marker also needs both checks' slack lines and class tables, and the
+# verdict as the last line.
 $(FLAT_PASSES): $(FLAT_DIR)/%.pass: $(FLAT_DIR)/%.stamp
 	@rm -f $@
 	@echo "flat timing $*"
@@ -41,14 +46,16 @@ $(FLAT_PASSES): $(FLAT_DIR)/%.pass: $(FLAT_DIR)/%.stamp
 	  grep "^FAIL" $(FLAT_DIR)/$*.rpt | head -20; tail -1 $(FLAT_DIR)/$*.rpt; \
 	  echo "failed, see $(FLAT_DIR)/$*.rpt"; exit 1; fi
 	@tail -1 $(FLAT_DIR)/$*.rpt
-	@grep "^FLAT TIMING PASS" $(FLAT_DIR)/$*.rpt > $@
+	@for key in "setup WNS" "hold WNS" "setup path classes:" "hold path classes:"; do \
+	  grep -q "^$$key " $(FLAT_DIR)/$*.rpt || { echo "no '$$key' line, see $(FLAT_DIR)/$*.rpt"; exit 1; }; done
+	@tail -1 $(FLAT_DIR)/$*.rpt | grep "^FLAT TIMING PASS" > $@
 
 # partition views against flat timing
 # Every session times the top once flat, from the inputs of flat timing, and once against the
-# partition's Liberty views, and the comparison reads both tables of slack per path class. A session
-# that fails only on its slack is kept, since that slack is what the comparison reports.
+# partition's Liberty views, and the comparison reads the setup and hold tables of slack per path class
+# of both. A session that fails only on its slack is kept, since that slack is what the comparison reports.
 DISTANCE_DIR ?= build/abstract_distance
-DISTANCE_SESSIONS ?= func_slow func_fast scan_shift_fast
+DISTANCE_SESSIONS ?= func_slow func_fast scan_shift_slow scan_shift_fast
 DISTANCE_ABSTRACT_LIB_SLOW ?= $(ABSTRACT_DIR)/$(PARTITION)_slow.lib
 DISTANCE_ABSTRACT_LIB_FAST ?= $(ABSTRACT_DIR)/$(PARTITION)_fast.lib
 DISTANCE_REPORTS := $(foreach view,flat abstract,$(foreach session,$(DISTANCE_SESSIONS),$(DISTANCE_DIR)/$(view)_$(session).rpt))
@@ -70,7 +77,8 @@ $(DISTANCE_REPORTS): $(DISTANCE_DIR)/%.rpt: $(DISTANCE_DIR)/%.stamp
 	@$(DISTANCE_ENV) VIEW=$(call distance_view,$*) MODE=$(call flat_mode,$(call distance_session,$*)) \
 	  CORNER=$(call flat_corner,$(call distance_session,$*)) PIN_SLACK_FILE=$(@:.rpt=.pins) \
 	  sta -exit -no_init -threads $(NUM_THREADS) scripts/flat_timing.tcl > $@.log 2>&1 || true
-	@if ! grep -q "^path classes: " $@.log; then grep -E "^(FAIL|path classes not computed)" $@.log | head -20; \
+	@if ! grep -q "^setup path classes: " $@.log || ! grep -q "^hold path classes: " $@.log; then \
+	  grep -E "^(FAIL|(setup|hold) path classes not computed)" $@.log | head -20; \
 	  tail -1 $@.log; echo "failed, see $@.log"; exit 1; fi
 	@grep -E "^(FLAT|ABSTRACT) TIMING" $@.log
 	@mv $@.log $@

@@ -241,6 +241,16 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
   stop "$sdc_file: $message"
 }
+set sdc_addition [setting SDC_ADDITION]
+if {$sdc_addition eq ""} {
+  puts "constraints: $sdc_file"
+} else {
+  set sdc_addition [input_file SDC_ADDITION]
+  if {[catch {read_sdc $sdc_addition} message]} {
+    stop "$sdc_addition: $message"
+  }
+  puts "constraints: $sdc_file, $sdc_addition"
+}
 set_propagated_clock [all_clocks]
 
 # port reference
@@ -268,24 +278,26 @@ if {$setup_text ne ""} {
 }
 
 # slack
-if {$corner eq "slow"} {
-  set check setup
-  set delay max
-} else {
-  set check hold
-  set delay min
-}
-set worst [sta::worst_slack_cmd $delay]
-set total [sta::total_negative_slack_cmd $delay]
-set violations [sta::endpoint_violation_count $delay]
-puts "$check WNS [nanoseconds $worst] ns, TNS [nanoseconds $total] ns, violating endpoints $violations"
-if {$worst < 0} {
-  puts "FAIL negative $check slack"
-  lappend failures "negative slack"
+# Both checks are timed at both corners. At the partition boundary the slow corner is the harder one
+# for hold, because the clock path to a partition register that the launching register does not share
+# is more than twice as long there.
+set checks {setup max hold min}
+foreach {check delay} $checks {
+  set worst_slack($check) [sta::worst_slack_cmd $delay]
+  set total_slack($check) [sta::total_negative_slack_cmd $delay]
+  set violations($check) [sta::endpoint_violation_count $delay]
+  puts "$check WNS [nanoseconds $worst_slack($check)] ns, TNS [nanoseconds $total_slack($check)] ns,\
+violating endpoints $violations($check)"
+  if {$worst_slack($check) < 0} {
+    puts "FAIL negative $check slack"
+    lappend failures "negative $check slack"
+  }
 }
 
-puts "\nworst $check paths"
-path_table [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] 20
+foreach {check delay} $checks {
+  puts "\nworst $check paths"
+  path_table [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] 20
+}
 
 # partition boundary
 set boundary {}
@@ -296,19 +308,24 @@ foreach partition $partitions {
     }
   }
 }
-set crossing [find_timing_paths -path_delay $delay -through $boundary -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
-if {![llength $crossing]} {
-  puts "FAIL no path crosses a partition boundary"
-  lappend failures "no crossing path"
-  set crossing_worst 0
-} else {
-  set crossing_worst [[lindex $crossing 0] slack]
+foreach {check delay} $checks {
+  set crossing [find_timing_paths -path_delay $delay -through $boundary -group_path_count 20 -endpoint_path_count 1 \
+    -sort_by_slack]
+  if {![llength $crossing]} {
+    puts "FAIL no $check path crosses a partition boundary"
+    if {"no crossing path" ni $failures} {
+      lappend failures "no crossing path"
+    }
+    set crossing_slack($check) 0
+  } else {
+    set crossing_slack($check) [[lindex $crossing 0] slack]
+  }
+  puts "\nworst $check paths across a partition boundary"
+  path_table $crossing 20
+  puts "crossing $check WNS [nanoseconds $crossing_slack($check)] ns"
+  puts ""
+  report_checks -path_delay $delay -through $boundary -format full_clock -fields {slew capacitance fanout}
 }
-puts "\nworst $check paths across a partition boundary"
-path_table $crossing 20
-puts "crossing $check WNS [nanoseconds $crossing_worst] ns"
-puts ""
-report_checks -path_delay $delay -through $boundary -format full_clock -fields {slew capacitance fanout}
 
 # clock arrival
 # midway between early and late, registers only (clock gates and SRAMs are left out)
@@ -341,8 +358,7 @@ if {$clk_spread eq ""} {
 
 # path classes
 # Each class has a query of its own, so that no class hides another at a shared endpoint, and the
-# pins of every path returned must fit the class. An error here leaves the verdict alone and only
-# withholds the closing line of the table, which the comparison of the two views requires.
+# pins of every path returned must fit the class.
 set classes {
   top_register_to_top_register top_port_to_top_register top_register_to_top_port top_port_to_top_port
   column_inputs band_inputs reset_input scan_inputs column_outputs band_outputs scan_outputs
@@ -468,11 +484,11 @@ proc class_paths {arguments count {slack_max ""}} {
 }
 
 # row and worst slack of a class
-proc class_row {class arguments} {
+proc class_row {class arguments count} {
   if {$arguments eq {}} {
     return [list [format "%-29s %9s %8s" $class none -] ""]
   }
-  set paths [class_paths $arguments 20]
+  set paths [class_paths $arguments $count]
   if {![llength $paths]} {
     return [list [format "%-29s %9s %8s" $class none -] ""]
   }
@@ -504,7 +520,6 @@ proc class_row {class arguments} {
 # The flat view takes the worst slack at the leaf pins beside the partition pin that only its paths
 # pass, the partition's loads of an input and the top's loads of an output.
 proc pin_slacks {file group_pins} {
-  set property slack_$::delay
   set channel [open $file w]
   dict for {group pins} $group_pins {
     foreach pin $pins {
@@ -523,21 +538,25 @@ proc pin_slacks {file group_pins} {
           $iterator finish
         }
       }
-      set slack ""
-      foreach side $sides {
-        set value [get_property $side $property]
-        if {[string is double -strict $value] && abs($value) < 1e6 && ($slack eq "" || $value < $slack)} {
-          set slack $value
+      set slacks {}
+      foreach property {slack_max slack_min} {
+        set slack ""
+        foreach side $sides {
+          set value [get_property $side $property]
+          if {[string is double -strict $value] && abs($value) < 1e6 && ($slack eq "" || $value < $slack)} {
+            set slack $value
+          }
         }
+        lappend slacks [expr {$slack eq "" ? "none" : [format %.4f $slack]}]
       }
-      puts $channel [format "%s %s %s" [get_full_name $pin] $group [expr {$slack eq "" ? "none" : [format %.4f $slack]}]]
+      puts $channel [format "%s %s %s %s" [get_full_name $pin] $group {*}$slacks]
     }
   }
   close $channel
 }
 
-proc path_classes {} {
-  global view partitions port_groups classes
+proc class_queries {} {
+  global view partitions port_groups
   set top_cells {}
   foreach cell [get_cells *] {
     if {[get_name $cell] ni $partitions} {
@@ -616,20 +635,17 @@ proc path_classes {} {
   if {[setting PIN_SLACK_FILE] ne ""} {
     pin_slacks [setting PIN_SLACK_FILE] $group_pins
   }
+  return $queries
+}
 
-  set rows {}
-  set worst [dict create]
-  foreach class [lrange $classes 0 end-1] {
-    lassign [class_row $class [dict get $queries $class]] row slack
-    lappend rows $row
-    dict set worst $class $slack
-  }
+proc class_table {queries} {
+  set endpoints [sta::endpoint_count]
 
   # worst path of every endpoint
-  # Paths that fit no class form the class other, and a path that its class query did not find
-  # stops the table.
+  # Paths that fit no class form the class other.
+  set swept [dict create]
   set others {}
-  foreach path_end [class_paths {} [sta::endpoint_count]] {
+  foreach path_end [class_paths {} $endpoints] {
     if {[catch {path_class $path_end} found]} {
       set found [list other [get_full_name [[[$path_end path] start_path] pin]] ? [get_full_name [$path_end pin]]]
     }
@@ -637,10 +653,32 @@ proc path_classes {} {
     set slack [$path_end slack]
     if {$class eq "other"} {
       lappend others [list $slack {*}[lrange $found 1 end]]
-    } elseif {[dict get $worst $class] eq "" || $slack < [dict get $worst $class] - 1e-13} {
-      error "$class: the query missed the path [lindex $found 1] -> [lindex $found 3]"
+    } elseif {![dict exists $swept $class] || $slack < [lindex [dict get $swept $class] 0]} {
+      dict set swept $class [list $slack [lindex $found 1] [lindex $found 3]]
     }
   }
+
+  # class rows
+  # A swept path worse than its class's row stops the table. The path search can return a group's
+  # paths out of order when it is asked for few of them (set_max_delay -ignore_clock_latency paths
+  # between clock trees of unequal insertion delay), so the class is first asked again for ten times
+  # as many paths, up to one per endpoint.
+  set rows {}
+  foreach class [lrange $::classes 0 end-1] {
+    set count 20
+    while 1 {
+      lassign [class_row $class [dict get $queries $class] $count] row worst
+      if {![dict exists $swept $class]} break
+      lassign [dict get $swept $class] slack start end
+      if {$worst ne "" && $slack >= $worst - 1e-13} break
+      if {$worst eq "" || $count >= $endpoints} {
+        error "$class: the query missed the path $start -> $end"
+      }
+      set count [expr {min($count * 10, $endpoints)}]
+    }
+    lappend rows $row
+  }
+
   if {[llength $others]} {
     set others [lsort -real -index 0 $others]
     lassign [lindex $others 0] slack start boundary end
@@ -657,19 +695,36 @@ proc path_classes {} {
   return $rows
 }
 
-set started [clock seconds]
-if {[catch {path_classes} rows]} {
-  puts "\npath classes not computed: $rows"
+# class tables
+# A table that cannot be computed fails the session, because the comparison of the two views needs
+# both tables of every session.
+if {[catch {class_queries} queries]} {
+  foreach {check delay} $checks {
+    puts "\n$check path classes not computed: $queries"
+    lappend failures "$check path classes"
+  }
 } else {
-  puts "\n$check slack by path class, $view view, $mode $corner"
-  puts [format "%-29s %9s %8s  %s" class slack failing "worst path: startpoint -> partition pins -> endpoint"]
-  puts [join $rows "\n"]
-  puts "path classes: [llength $rows] of [llength $classes] ([expr {[clock seconds] - $started}] s)"
+  foreach {check delay} $checks {
+    set started [clock seconds]
+    if {[catch {class_table $queries} rows]} {
+      puts "\n$check path classes not computed: $rows"
+      lappend failures "$check path classes"
+      continue
+    }
+    puts "\n$check slack by path class, $view view, $mode $corner"
+    puts [format "%-29s %9s %8s  %s" class slack failing "worst path: startpoint -> partition pins -> endpoint"]
+    puts [join $rows "\n"]
+    puts "$check path classes: [llength $rows] of [llength $classes] ([expr {[clock seconds] - $started}] s)"
+  }
 }
 
 # verdict
-set figures "$mode $corner, $check WNS [nanoseconds $worst] ns, TNS [nanoseconds $total] ns, $violations violating endpoints,\
-crossing WNS [nanoseconds $crossing_worst] ns, clk arrival spread $clk_spread ns"
+set figures "$mode $corner"
+foreach {check delay} $checks {
+  append figures ", $check WNS [nanoseconds $worst_slack($check)] ns, TNS [nanoseconds $total_slack($check)] ns,\
+$violations($check) violating endpoints, crossing $check WNS [nanoseconds $crossing_slack($check)] ns"
+}
+append figures ", clk arrival spread $clk_spread ns"
 if {[llength $failures]} {
   puts "$verdict_label FAIL: $figures ([join $failures {, }])"
   exit 1
