@@ -71,7 +71,11 @@ proc endpoint_slack {pin} {
 # Each gate on the worst path is tried in every stronger approved drive and keeps the one that
 # gains the endpoint at least 5 ps over the next smaller.
 proc size_up_worst_path {margin} {
-  set path_end [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0]
+  return [size_up_path [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0] \
+    $margin]
+}
+
+proc size_up_path {path_end margin} {
   set endpoint [$path_end pin]
   set slack [$path_end slack]
   set resized 0
@@ -373,6 +377,32 @@ while {$sizing_passes < 10 && [size_up_worst_path $setup_margin] > 0} {
   incr sizing_passes
 }
 report_slack "sizing"
+
+# band inputs of the partitions
+# The views read these paths up to 0.3 ns better than flat timing (the tolerance of 0.45 ns in the
+# integration notes), and run 76's partition_close_q to u_partition0/window_close_i read +0.218 ns
+# against the views and -0.043 ns flat. The top's part of such paths is sized up to that tolerance.
+if {$level eq "eoc_top"} {
+  set band_margin 0.45
+  set band_pins [get_pins {u_partition*/window_close_i u_partition*/window_ts_i* u_partition*/column_mask_i*
+    u_partition*/stream_credit_i*}]
+  set band_passes 0
+  set band_resized 0
+  while {$band_passes < 10} {
+    incr band_passes
+    set resized 0
+    set endpoints [lmap path_end [find_timing_paths -to $band_pins -path_delay max -scenes slow -sort_by_slack \
+      -slack_max $band_margin -group_path_count 20 -endpoint_path_count 1] {get_full_name [$path_end pin]}]
+    foreach endpoint $endpoints {
+      set path_end [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -scenes slow] 0]
+      incr resized [size_up_path $path_end $band_margin]
+    }
+    incr band_resized $resized
+    if {$resized == 0} break
+  }
+  puts "band inputs: $band_resized cells sized up in $band_passes passes"
+  report_slack "band inputs"
+}
 
 if {$level ne "eoc_top"} {
   repair_hold

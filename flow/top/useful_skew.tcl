@@ -195,7 +195,7 @@ proc skew_registers {target stage max_stages} {
   set target [expr {$target * 1e-9}]
   set stage [expr {$stage * 1e-9}]
   set names {}
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -sort_by_slack -slack_max $target \
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -sort_by_slack -slack_max [expr {$target * 1e9}] \
       -group_path_count 100 -endpoint_path_count 1] {
     set pin [sta::sta_to_db_pin [$path_end pin]]
     if {$pin eq "NULL" || [string match *dbBTerm* $pin]} continue
