@@ -19,16 +19,16 @@ eoc_top,bench_cycles,17874
 eoc_top,bench_latency_cycles,16
 eoc_top,bench_out_words_per_cycle,1
 eoc_top,bench_pixels_per_cycle,1009
-eoc_top,cell_area_um2,416969
+eoc_top,cell_area_um2,412705
 eoc_top,core_area_um2,8.08907e+06
 eoc_top,die_area_um2,8.1648e+06
-eoc_top,excepted_endpoints,1938
+eoc_top,excepted_endpoints,1932
 eoc_top,exceptions,15
-eoc_top,hold_slack_ns,0.052048
+eoc_top,hold_slack_ns,0.060064
 eoc_top,max_delays_ns,32.5
 eoc_top,period_ns,7.5
-eoc_top,power_mw,76.089
-eoc_top,setup_slack_ns,0.034548
-eoc_top,synth_cells,8144
-eoc_top,timed_endpoints,19567
-eoc_top,wire_length_um,2.73667e+06
+eoc_top,power_mw,75.9571
+eoc_top,setup_slack_ns,0.117426
+eoc_top,synth_cells,8150
+eoc_top,timed_endpoints,19569
+eoc_top,wire_length_um,2.65663e+06
