@@ -302,8 +302,9 @@ and the flow scripts alone.
 Findings on the design as built
 ===============================
 
-DR-27 to DR-29 were found in release 1.1. Each is covered by a test that fails on release 1.1 (RTL
-revision 1, commit af48727 for the RTL) and passes on revision 2.
+DR-27 to DR-29 were found in release 1.1. DR-27 and DR-28 are covered by a bench that fails on RTL
+revision 1 (the RTL of release 1.1, as at commit af48727) and passes on revision 2, and DR-29 by the
+flat timing of release 1.2 and a bad-input case.
 
 .. list-table::
    :header-rows: 1
@@ -348,4 +349,7 @@ revision 1, commit af48727 for the RTL) and passes on revision 2.
      - medium
      - Every flat session times setup and hold, in both modes and both corners, and the view distance
        compares both checks, hold at the slow corner included.
-     - ``make flat-timing`` and ``make abstract-distance`` on the routed top (runs/seventh_pass.rst)
+     - ``make flat-timing`` on run 77 (every session both checks, func slow hold +0.141 ns) and ``make
+       abstract-distance`` (hold at the slow corner up to 0.495 ns better against the views);
+       ``tests/cases/flat_tight_uncertainty.sdc`` fails func slow on hold and func fast on setup
+       (runs/seventh_pass.rst)

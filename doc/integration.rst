@@ -9,13 +9,14 @@ TopMetal2. Inside it the four ``eoc_partition`` instances are hardened blocks, e
 of 50 columns.
 
 Figures below name the run that measured them, numbered as in the run table (Runs). This file
-describes release 1.1 (commit ``375ad71``), with the output buffer banks at the two ends of the band and
-3 rows above them; its top's release run fails the outline goal alone (Known misses). The geometry and
-pins below are those of run 61 (``make signoff`` at ``4693c95``), whose floorplan, pins, grid and
-placement release 1.1 keeps. Release 1.0 (commit ``fa2c026``, banks at
-the centre, 20 rows above them) has its integration notes in this file at that commit. Figures that name
-runs 24 to 46 are release 1.0's and were not measured again on the new top; they hold for the partition,
-which did not change, and for the top where the text says so.
+describes release 1.2 (commit ``c1171b0``, RTL revision 2), with the output buffer banks at the two ends
+of the band and 3 rows above them; its top's release run fails the outline goal alone (Known misses).
+The geometry and pins below are those of run 61 (``make signoff`` at ``4693c95``), whose floorplan, pins
+and grid releases 1.1 and 1.2 keep; release 1.2's top was placed and routed again (run 77). Releases 1.0
+(``fa2c026``, banks at the centre, 20 rows above them) and 1.1 (``375ad71``) have their integration notes
+in this file at those commits. Figures that name runs 24 to 46 are release 1.0's and were not measured
+again on the new top; they hold for the partition, which did not change, and for the top where the text
+says so.
 
 Placement in the chip
 =====================
@@ -390,12 +391,10 @@ readout period (7.5 ns), and removal is not checked. The scan budgets above hold
 the tester keeps the scan ports still. In scan shift every data port of the top has 20 ns against its
 clock at the 50 ns shift period.
 
-Sign-off of the top with the partition views met every port budget (run 45). Its worst setup slack is
-+0.150 ns at the slow corner, and its worst hold slack +0.055 ns at the fast corner and +0.208 ns at the slow
-one. The ECO stage keeps the offset between the top's registers and the partitions where the tree stage
-put it, which left the north column inputs +0.239 ns of setup (slow) and +0.184 ns of hold (fast) on its
-estimates; a stage before the register head would have taken setup to +0.140 ns. Flat timing reads those
-inputs at +0.176 ns of setup and +0.062 ns of hold (Partition views and flat timing).
+Sign-off of the top with the partition views met every port budget (run 77). Its worst setup slack is
++0.117 ns at the slow corner, and its worst hold slack +0.060 ns at the fast corner and +0.141 ns at the
+slow one. Flat timing reads the column inputs at +0.178 ns of setup (slow) and +0.077 ns (fast) and
++0.289 ns (slow) of hold (Partition views and flat timing).
 
 Resets
 ======
@@ -606,87 +605,108 @@ routed partition's views, 2.202 ns at the slow corner and 0.987 ns at the fast c
 balanced the trunk's branches again on the extracted wires (runs/third_pass.rst, runs/fourth_pass.rst).
 
 The flow also times the top flat, with the four partitions as netlists with their extractions
-(``make flat-timing``). The two analyses differ most at the partition inputs, whose paths run on in the
-partition's own logic.
+(``make flat-timing``), setup and hold in each mode and corner. The two analyses differ most at the
+partition inputs, whose paths run on in the partition's own logic.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - with the partition views
-     - flat
-     - run
-   * - worst setup, func, slow
-     - +0.150 ns
-     - +0.150 ns (a top register path); north column inputs +0.176 ns
-     - 45
-   * - worst hold, func, fast
-     - +0.055 ns, the worst of every mode and corner
-     - +0.004 ns (``scan_in_i[17]`` into a top register); across a partition edge +0.039 ns
-     - 45
-   * - worst hold, scan shift, fast
-     - +0.055 ns or more
-     - +0.004 ns, as in functional mode
-     - 45
+   * - session
+     - setup, flat
+     - hold, flat
+     - across a partition edge, setup and hold
+   * - func, slow
+     - +0.117 ns (a top register path)
+     - +0.141 ns (a top register path)
+     - +0.178 ns (column inputs), +0.173 ns
+   * - func, fast
+     - +2.023 ns
+     - +0.039 ns (``scan_in_i[0]`` into partition 0)
+     - +2.023 ns, +0.039 ns
+   * - scan shift, slow
+     - +5.681 ns
+     - +0.141 ns
+     - +26.778 ns, +0.173 ns
+   * - scan shift, fast
+     - +6.854 ns
+     - +0.039 ns
+     - +28.623 ns, +0.039 ns
+
+With the partition views the same databases read +0.117 ns of setup and +0.141 ns of hold at the slow
+corner and +0.060 ns of hold at the fast corner (run 77).
 
 ``make abstract-distance`` times the same top netlist and extraction both ways, with the same SDC, mode and
-corner, and reports the worst slack of each path class. The distance is the views' slack less the flat slack,
-so a positive figure means that the views read more slack than the partition really has.
+corner, and reports the worst slack of each path class for both checks. The distance is the views' slack
+less the flat slack, so a positive figure means that the views read more slack than the partition really
+has.
 
 .. list-table::
    :header-rows: 1
 
    * - path class
      - setup, func, slow: flat, views, distance (ns)
+     - hold, func, slow: flat, views, distance (ns)
      - hold, func, fast: flat, views, distance (ns)
    * - top register to top register
-     - 0.150, 0.150, 0.000
-     - 0.061, 0.061, 0.000
+     - 0.117, 0.117, 0.000
+     - 0.141, 0.141, 0.000
+     - 0.060, 0.060, 0.000
    * - top port to top register
-     - 1.882, 1.789, -0.093
-     - 0.004, 0.060, +0.056
+     - 1.407, 1.284, -0.123
+     - 0.261, 0.261, 0.000
+     - 0.062, 0.062, 0.000
    * - top register to top port
-     - 3.622, 3.715, +0.093
-     - 0.113, 0.058, -0.055
-   * - north column inputs (strip buffers)
-     - 0.176, 0.239, +0.063
-     - 0.062, 0.196, +0.134
+     - 2.920, 3.043, +0.123
+     - 0.293, 0.293, 0.000
+     - 0.088, 0.088, 0.000
+   * - column inputs (strip buffers)
+     - 0.178, 0.208, +0.030
+     - 0.289, 0.566, +0.277
+     - 0.077, 0.222, +0.145
    * - band inputs (top register to partition)
-     - 0.238, 0.513, +0.275
-     - 0.287, 0.344, +0.057
+     - 0.296, 0.475, +0.179
+     - 0.755, 0.899, +0.144
+     - 0.333, 0.387, +0.054
    * - partition reset input
-     - 0.514, 0.809, +0.295
-     - 0.769, 0.786, +0.017
+     - 0.198, 0.690, +0.492
+     - 2.220, 2.295, +0.075
+     - 0.942, 0.977, +0.035
    * - partition scan inputs
-     - 5.088, 5.210, +0.122
-     - 0.039, 0.149, +0.110
+     - 5.222, 5.261, +0.039
+     - 0.173, 0.388, +0.215
+     - 0.039, 0.162, +0.123
    * - partition column outputs
-     - 1.167, 1.312, +0.145
-     - 0.187, 0.109, -0.078
+     - 1.185, 1.359, +0.174
+     - 0.587, 0.434, -0.153
+     - 0.191, 0.100, -0.091
    * - partition band outputs
-     - 2.466, 2.516, +0.050
-     - 0.065, 0.055, -0.010
+     - 2.594, 2.646, +0.052
+     - 0.406, 0.365, -0.041
+     - 0.070, 0.062, -0.008
    * - partition scan outputs
-     - 5.925, 6.065, +0.140
-     - 0.201, 0.122, -0.079
+     - 5.983, 6.151, +0.168
+     - 0.574, 0.421, -0.153
+     - 0.202, 0.111, -0.091
 
-These figures are for the databases of run 45 (``make abstract-distance``). The port delays count from the
+These figures are for the databases of run 77 (``make abstract-distance``). The port delays count from the
 register nearest the mean clock arrival, which the flat analysis takes over every register and the views
-over the top's alone: 4.998 against 5.087 ns at the slow corner and 2.103 against 2.177 ns at the fast
-corner. The top's registers now arrive after the partitions' at both corners, so on a path from a top port
-about 0.09 ns (slow) and 0.07 ns (fast) of each distance comes from the constraints, in the views' disfavour
-at setup and in their favour at hold. The rest comes from the views themselves. Their setup and hold arcs
-are scalar, and they carry only part of the on-chip variation of the partition's own clock tree and logic:
-in run 40 the setup arc at ``col_data_i[160]`` was 0.514 ns, where the partition's path gives 0.61 ns with
-its 5% derates and 0.39 ns without them (runs/fourth_pass.rst). Taken pin by pin over the 1,224 column
-input pins, the largest distance was 0.065 ns at setup and 0.204 ns at hold.
+over the top's alone: 4.947 against 5.063 ns at the slow corner and 2.078 against 2.164 ns at the fast
+corner. On a path from a top port about 0.12 ns (slow) and 0.09 ns (fast) of each setup distance comes
+from the constraints. The rest comes from the views themselves. Their setup and hold arcs are scalar, and
+they carry only part of the on-chip variation of the partition's own clock tree and logic: in run 40 the
+setup arc at ``col_data_i[160]`` was 0.514 ns, where the partition's path gives 0.61 ns with its 5%
+derates and 0.39 ns without them (runs/fourth_pass.rst). The unshared clock path to a partition register
+is more than twice as long at the slow corner, so the hold arcs of the column inputs read up to 0.495 ns
+more slack there (``col_fast_or_i[44]`` of partition 2), against 0.216 ns at the fast corner.
 
 The tolerance for integration follows from that: a path into a partition input must keep 0.45 ns of setup
-slack and 0.25 ns of hold slack against the views (the reset input 0.60 ns of setup), or be judged in a
-flat run. Pin by pin the largest distances of run 45 were 0.403 ns at setup (band inputs) and 0.204 ns at
-hold (column inputs). The partition's column-input budget (4.6 ns, Timing constraints) carries the on-chip variation
-of the top's clock path to the partition, and its input hold budget of -0.1 ns the spread of the four
-``clk`` pins; with them the flat runs pass every mode and corner (run 45).
+slack against the views (the reset input 0.60 ns), and 0.50 ns of hold slack at the slow corner and
+0.25 ns at the fast corner, or be judged in a flat run. Pin by pin the largest distances of run 77 were
+0.403 ns at setup (band inputs, scan shift), 0.493 ns at setup on the reset input, and 0.495 ns (slow)
+and 0.216 ns (fast) at hold (column inputs). The top's ECO sizes its part of the band-input paths to the
+setup tolerance. The partition's column-input budget (4.6 ns, Timing constraints) carries the on-chip
+variation of the top's clock path to the partition, and its input hold budget of -0.1 ns the spread of the
+four ``clk`` pins; with them the flat runs pass setup and hold in every mode and corner (run 77).
 
 Hand-off views
 ==============
@@ -694,7 +714,7 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final databases into ``build/handoff/LEVEL/``,
 after ``make signoff`` in the same checkout, and lists them in ``build/handoff/index.csv`` with their
 source database, the sha256 of both, the commit and whether each is an estimate. The views of this
-release were written from the databases of run 46, at the release commit (Release 1.0 in the README).
+release were written from the databases of run 77, at the release commit (Release 1.2 in the README).
 
 .. list-table::
    :header-rows: 1
@@ -743,25 +763,26 @@ Known misses
      - run
    * - utilization of the top strip
      - 54%
-     - 34.8% (routed); 35.4% is the bound of a band one output buffer bank high (DR-12)
-     - 72
+     - 34.6% (routed); 35.4% is the bound of a band one output buffer bank high (DR-12)
+     - 78
    * - outline of the top
      - at most 7,490,000 um2 (10,000 x 749 um)
      - 8,164,800 um2 (10,000 x 816.48 um)
-     - 61, 72
+     - 61, 78
 
-The top is not signed off. Release 1.1's sign-off ends in SIGNOFF OPEN, with the outline goal open under
-the pending list and every other check passed, slack, DRC, LVS and IR included (run 73), as release
-1.0's did. Its setup slack is +0.035 ns and its hold slack +0.052 ns at sign-off; the flat runs of the hierarchy
-pass every mode and corner with +0.035 ns of setup and +0.033 ns of hold (run 72, on the
-release's databases). The outline and the utilization follow from the floorplan rule that the band must be at least
-one output buffer bank high along the whole 10,000 um edge (DR-12).
+The top is not signed off. Release 1.2's sign-off ends in SIGNOFF OPEN, with the outline goal open under
+the pending list and every other check passed, slack, DRC, LVS and IR included (run 78), as those of
+releases 1.0 and 1.1 did. Its setup slack is +0.117 ns and its hold slack +0.060 ns at sign-off; the flat
+runs of the hierarchy pass setup and hold in every mode and corner, with +0.117 ns of setup and +0.039 ns
+of hold at their worst (run 77). The outline and the utilization follow from the floorplan rule that the
+band must be at least one output buffer bank high along the whole 10,000 um edge (DR-12).
 
 The spread of the top's ``clk`` register arrivals was 0.743 ns at the slow corner and 0.329 ns at the fast
 one in release 1.0 (run 45). With the banks at the ends of the band it was 1.064 ns at the tree stage of
-run 61; the leaf-level register balance brings it to 0.250 ns (slow) and 0.196 ns (fast) at the tree
-stage (run 66). Release 1.1's ECO then delays on purpose the registers behind six clock gates (the final
-concentrator's word and spare registers, the hit counters of partitions 1 to 3 and the head of stream
-1's receive buffer) by two to six stages of about 0.13 ns (slow), so that paths into them from the register tree meet setup (runs/sixth_pass.rst); on the extracted
-layout the flat timing reads 1.177 ns (slow) and 0.533 ns (fast) for all registers (run 72). The spread
-is a report, not a limit: the paths between the groups are timed.
+run 61, and the leaf-level register balance brings it to about 0.25 ns at the tree stage (run 66). The
+ECO then delays on purpose the registers behind three clock gates (the hit counters of partitions 1 to 3)
+and four single registers (three bits of the overflow counters and a read pointer of stream 3's receive
+buffer) by one to three stages of about 0.13 ns (slow), so that paths into them meet setup
+(runs/seventh_pass.rst). On the extracted layout the clock report reads a spread of 0.449 ns (slow) and
+0.184 ns (fast) for the top's registers, and the partitions' ``clk`` pins lie 0.053 ns apart (slow, run
+78). The spread is a report, not a limit: the paths between the groups are timed.
