@@ -84,6 +84,9 @@ no.   level           run                                          stage       W
 72    eoc_top         useful skew at gated groups, port hold       extracted   +0.006      0          +0.052    0            416,969   [11]
 73    both            make signoff at 375ad71, release 1.1         sign-off    +0.035      0          +0.052    0            416,969   [11]
 74    both            make signoff at fa2c026, release 1.0 again   sign-off    +0.150      0          +0.055    0            386,814   [11]
+75    both            RTL revision 2, new machine, 3 ECO rounds    extracted   -0.065      -0.065     +0.060    0            n/a       [12]
+76    eoc_top         run 75's route, register skew (flat -0.043)  extracted   +0.115      0          +0.060    0            n/a       [12]
+77    eoc_top         run 75's route, band inputs sized            sign-off    +0.117      0          +0.060    0            412,705   [12]
 ====  ==============  ===========================================  ==========  ==========  =========  ========  ===========  ========  =======
 
 Records:
@@ -112,12 +115,15 @@ Records:
     groups and hold margin at the top's ``clk`` inputs (run 72), the supply straps at the west die edge,
     ``make signoff`` at ``375ad71`` (run 73), release 1.1, and release 1.0 rebuilt from its commit (run 74). Run 73 lists the top's figures at
     sign-off; the partition's are those of runs 45 and 46, which it repeated.
+12. ``seventh_pass.rst``: RTL revision 2 (snapshot handshake and ``STATUS``), flat timing of both checks,
+    the top laid out again with register skew and band-input sizing in its ECO (runs 75 to 77), sign-off
+    and release 1.2. Run 75's partition repeated release 1.0's figures.
 
 Pictures: ``eoc_partition_place.png`` (run 9) and ``eoc_top_place.png`` (run 10), written by
 ``flow/report_place.tcl``, and ``eoc_partition_final.png`` (run 46 at ``fa2c026``, the same databases as run
-45 at ``cb03ce4``; the partition did not change since) and ``eoc_top_final.png`` (release 1.1: the final
-database of run 72's checkout at ``375ad71``), written by
-``flow/picture.tcl``. Release 1.0's ``eoc_top_final.png`` is the file at ``fa2c026``. The band's pictures,
+45 at ``cb03ce4``; the partition did not change since) and ``eoc_top_final.png`` (release 1.2: run 77's final
+database at ``eea51e9``), written by ``flow/picture.tcl``. Release 1.0's and 1.1's ``eoc_top_final.png``
+are the files at ``fa2c026`` and ``375ad71``. The band's pictures,
 written by ``flow/band_picture.tcl`` from global-route databases: ``band_before_centre.png`` and
 ``band_before_centre_congestion.png`` (release 1.0's top, run 63 at ``fa2c026``, x = 3,800 to 6,200 um),
 ``band_after_centre.png``, ``band_after_centre_congestion.png``, ``band_after_west_bank.png`` and

@@ -10,79 +10,74 @@ generator, hit counters and an APB3 register slave.
 
 ![routed top](runs/eoc_top_final.png)
 
-*The routed top of release 1.1 (10,000 x 816.48 um) with its four partitions (2,480 x 635.04 um each) as
-abstracts and the two output buffer banks at the two ends of the band, from release 1.1's final database
-(commit 375ad71). `runs/eoc_partition_final.png` shows the routed partition, unchanged since release 1.0
-(run 46).*
+*The routed top of release 1.2 (10,000 x 816.48 um) with its four partitions (2,480 x 635.04 um each) as
+abstracts and the two output buffer banks at the two ends of the band, from run 77's final database
+(commit eea51e9, the databases of release 1.2). `runs/eoc_partition_final.png` shows the routed partition,
+unchanged since release 1.0 (run 46).*
 
-**Status: release 1.1 (commit 375ad71) is the hand-off. The partition is signed off (SIGNOFF PASS).
+**Status: release 1.2 (commit c1171b0) is the hand-off. The partition is signed off (SIGNOFF PASS).
 The top's sign-off ends in SIGNOFF OPEN: every check passes, slack, DRC, LVS and IR included, and the
 only failure is the outline goal, listed in `signoff/pending` with the top strip's utilization; the top
-is therefore not signed off. `make signoff` from an empty build folder at 375ad71 (run 73) gave these
-verdicts with every project step passed. Release 1.0 is commit fa2c026.**
+is therefore not signed off. Flat timing of the hierarchy passes setup and hold in both modes and both
+corners. Release 1.1 is commit 375ad71 and release 1.0 commit fa2c026.**
 
-Release 1.1 recovers the top band's area (`runs/fifth_pass.rst`, `runs/sixth_pass.rst`): the output
-buffer banks stand at the two ends of the band, the south pins at its centre, and 3 rows instead of 20
-lie above the banks (doc/plan.rst, Top band). The nets crossing the banks fell from 255 and 265
-(release 1.0's placement) to 51 and 50 (run 61), the die from 10,000 x 880.74 um to 10,000 x 816.48 um
-(8,164,800 um2), and the top strip's utilization from 24.2% to 34.8%. The partition did not change.
+Release 1.2 carries RTL revision 2 (doc/plan.rst, RTL revisions), which mends two faults of the top's
+RTL: a counter snapshot that a short readout reset withdrew could raise `snapshot_busy` again without a
+write and let the next snapshot load an old or changing copy, and `STATUS.readout_in_reset` could
+change `prdata` inside an access phase. The partition's RTL is unchanged. Flat timing now times setup
+and hold in every session (before, setup only at the slow corner and hold only at the fast one), and
+the views' distance from flat timing is measured for hold at the slow corner too. The top was laid out
+again from its RTL; its ECO gained useful skew for single registers and sizes the top's part of paths
+into the partitions' band inputs to the integration notes' tolerance, after flat timing had found one
+such path 0.043 ns short (`runs/seventh_pass.rst`, runs 75 to 77).
 
-The band's top first missed setup (-0.601 ns in run 61, -0.236 ns in run 68) on paths from the register
-tree into registers behind clock gates: the tool builds the gates a tree of their own, apart from the
-register tree from the clock root on, and the 5% derates on both trees' 5 ns of insertion delay cost such
-a path about 0.5 ns. The top's ECO now delays gated groups that miss 0.3 ns by stages in front of their
-gate's clock pin while their paths out have room (`flow/top/useful_skew.tcl`), and buffers the paths
-from the top's inputs to its `clk` registers to 0.18 ns of hold, since flat timing measures their budgets
-from a mean arrival 0.100 ns earlier than the top's own. The final stage cuts the west bank's Metal5
-straps back from the die edge, where the LEF view had shown supply pins on Metal5 (`runs/sixth_pass.rst`).
-
-The release runs are listed under Release 1.1 below.
-
-Release 1.0 (fa2c026) had the banks at the centre of the band and 20 rows above them; its sign-off and
-release runs are in `runs/fourth_pass.rst` (runs 45 and 46). It still rebuilds from its commit: run 74,
-`make NUM_THREADS=8 SIGNOFF_JOBS=1 signoff` from a fresh clone of fa2c026 with an empty build folder (195
-minutes), ended in partition SIGNOFF PASS and top SIGNOFF OPEN on the outline goal, with `record` passed
-against release 1.0's figures and every project step passed (`runs/sixth_pass.rst`).
+Every ECO step of release 1.1 still runs in the flow (`flow/eco.tcl`, `flow/top/useful_skew.tcl`,
+`flow/final.tcl`), so none was set aside. Release 1.1's top (runs 72 and 73) and release 1.0's (runs
+45 and 46) are described in `runs/sixth_pass.rst` and `runs/fourth_pass.rst` and rebuild from their
+commits; run 74 rebuilt release 1.0 from an empty build folder.
 
 The band's pictures (`runs/band_*.png`) show release 1.0's band centre and its global-route congestion
 (run 63) and the new band's centre and west bank (run 66). The pin order files `doc/pins/*.csv` give
-the new outline and south pins, written by `make pin-orders` from run 68's routed top, whose floorplan
-and pins release 1.1 keeps; the north pins keep release 1.0's x positions and order, and only their y
-moved with the die's north edge. Release 1.0's pin order files are those at fa2c026.
+the outline and south pins, written by `make pin-orders` from run 68's routed top, whose floorplan and
+pins releases 1.1 and 1.2 keep; the north pins keep release 1.0's x positions and order, and only their
+y moved with the die's north edge. Release 1.0's pin order files are those at fa2c026.
 
 ## Targets and results
 
 Figures come from the run and commit named in the last column; the runs are in `runs/README.rst`, release
-1.0's pass in `runs/fourth_pass.rst`, the band's in `runs/fifth_pass.rst` and release 1.1's in
-`runs/sixth_pass.rst`. Sign-off figures are those of `signoff run`, with parasitics extracted from the
-routed layout. Release 1.1's figures come from its release runs and runs 72 and 73 on its databases at
-375ad71; where a row gives a second figure, it is release 1.0's
-(runs 45 at cb03ce4 and 46 at fa2c026, the same databases). The partition is release 1.0's in both.
+1.2's pass in `runs/seventh_pass.rst`, release 1.1's in `runs/sixth_pass.rst` and release 1.0's in
+`runs/fourth_pass.rst`. Sign-off figures are those of `signoff run`, with parasitics extracted from the
+routed layout. Release 1.2's figures come from run 77's databases (eea51e9): the record run and flat
+timing of run 77, and `make signoff` (run 78) and the release runs at c1171b0, which rebuilt nothing.
+Where a row gives a second figure, it is release 1.1's (runs 72 and 73 at 375ad71). The partition is
+release 1.0's throughout, rebuilt to the same figures in run 75.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| readout clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.109 ns; top +0.035 ns (release 1.0: +0.150 ns) | release runs and run 73 (375ad71); runs 45 and 46 |
-| hold at the fast corner (1.32 V, -40 C) and every other corner | slack >= 0 | partition +0.040 ns; top +0.052 ns (release 1.0: +0.055 ns) | same runs |
-| flat timing of the top with the partitions' netlists | slack >= 0 in every mode and corner | func slow +0.035 ns, func fast +0.033 ns, scan shift fast +0.033 ns, scan shift slow +5.705 ns; the top's inputs into its registers +0.069 ns or more (`scan_in_i[17]` among them; release 1.0: +0.004 ns). Release 1.0: +0.150, +0.004, +0.004 and +4.208 ns | `scripts/flat_timing.tcl`, runs 72 (5e9c79c) and 73; runs 45 and 46 |
-| capacitance | <= 300 fF | both levels pass | sign-off, release runs |
-| pixels per cycle | >= 1004 | 1009 | bench workload, release runs |
-| output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, release runs |
-| latency, capture to first output word | <= 20 cycles | 16 | bench latency, release runs |
-| partition cells | about 18,000 | 17,188 synthesized (BARREL_DEPTH 12), 26,147 placed | sign-off, release runs |
-| top cells | about 11,000 | 8,144 synthesized and 19,045 placed by sign-off's count, the 1,488 north strip buffers among them (release 1.0: 7,541 own synthesized and 17,021 placed by `make cell-breakdown`) | sign-off, release runs; run 45 |
-| utilization, partition | 52% | 50.9% routed | `scripts/check_floorplan.tcl`, runs 45 and 46 |
-| utilization, top strip | 54% | 34.8% routed (release 1.0: 24.2%); 35.4% is the bound of a band one output buffer bank high, listed (DR-12) | `scripts/check_floorplan.tcl`, run 73; runs 45 and 46 |
-| die area | partition <= 1,575,000 um2; top <= 7,490,000 um2 | partition 1,574,899 um2; top 8,164,800 um2, 10,000 x 816.48 um (release 1.0: 8,807,400 um2), listed (DR-12) | sign-off goals, release runs; runs 45 and 46 |
-| nets across the output buffer banks at placement (west bank, centre, east bank) | reported | 51, 424, 50, the centre cut no longer passing a macro (release 1.0, banks at the centre: 255, 263, 265) | `scripts/band_crossing.tcl`, run 61, whose placement release 1.1 keeps byte for byte; run 46 |
-| channels between partitions | <= 20 um | 20 um | `scripts/check_floorplan.tcl`, release 1.1's databases |
-| static IR drop | <= 1.5% per level | partition 0.073% (VDD); top 1.30% from the 20 south feed points | sign-off ir, release runs |
-| power on the sustained workload | reported | partition 12.46 mW; top with its partitions 76.09 mW (release 1.0: 70.97 mW) | sign-off power, release runs |
-| clock spread of the registers (slow / fast) | reported | partition 0.292 / 0.130 ns; top 0.954 / 0.362 ns with six gated groups delayed on purpose (release 1.0: 0.743 / 0.329 ns), partition clk pins 0.074 ns apart (slow) | `make clock-report`, run 73; runs 45 and 46 |
-| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | `scripts/audit_cells.tcl`, run 73 |
-| scan shift through every chain, selects low | pass | pass at both levels | `scripts/scan_shift.py`, run 73 |
-| four-state run after reset | no unknown output | pass | `scripts/four_state.sh`, run 73 |
-| bench, coverage, mutants | pass | bench runs pass; lines and branches 100%; mutants 96.7% (partition) and 100% (top) | sign-off, release runs |
-| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top SIGNOFF OPEN: every check passes, DRC and LVS included, and the outline goal is open (listed), so the release bars fail it on `goals` alone (release 1.0 the same) | run 73 and release runs (375ad71); run 46 |
+| readout clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | slack >= 0 at sign-off | partition +0.109 ns; top +0.117 ns (release 1.1: +0.035 ns) | runs 75, 77 and 78 |
+| hold at the fast corner (1.32 V, -40 C) and every other corner | slack >= 0 | partition +0.040 ns; top +0.060 ns at the fast corner and +0.141 ns at the slow one (release 1.1: +0.052 ns) | same runs |
+| flat timing of the top with the partitions' netlists | slack >= 0 for setup and hold in every mode and corner | func slow: setup +0.117 ns, hold +0.141 ns; func fast: setup +2.023 ns, hold +0.039 ns; scan shift slow: +5.681 and +0.141 ns; scan shift fast: +6.854 and +0.039 ns; across a partition edge at least +0.178 ns of setup and +0.039 ns of hold. Release 1.1 timed setup only at the slow corner and hold only at the fast one (+0.035 and +0.033 ns) | `scripts/flat_timing.tcl`, runs 77 and 78 |
+| the views' distance from flat timing | reported | at most 0.493 ns at setup (the partition reset input) and 0.495 ns at hold (a column input, slow corner; 0.216 ns at the fast corner); the integration notes' tolerances follow from them | `make abstract-distance`, run 77 |
+| capacitance | <= 300 fF | both levels pass (top worst 297.2 fF) | sign-off, runs 77 and 78 |
+| pixels per cycle | >= 1004 | 1009 | bench workload, run 78 |
+| output words per cycle | >= 0.98 | 1.00 in the workload, 1.00 with a backlog of closed windows | bench workload and merge_stall, run 78 |
+| latency, capture to first output word | <= 20 cycles | 16 | bench latency, run 78 |
+| partition cells | about 18,000 | 17,188 synthesized (BARREL_DEPTH 12), 26,147 placed | sign-off, run 75 |
+| top cells | about 11,000 | 8,150 synthesized and 18,596 placed by sign-off's count, the 1,488 north strip buffers among them (release 1.1: 8,144 and 19,045) | sign-off, run 77 |
+| utilization, partition | 52% | 50.9% routed | `scripts/check_floorplan.tcl`, run 78 |
+| utilization, top strip | 54% | 34.6% routed (release 1.1: 34.8%); 35.4% is the bound of a band one output buffer bank high, listed (DR-12) | `scripts/check_floorplan.tcl`, run 78 |
+| die area | partition <= 1,575,000 um2; top <= 7,490,000 um2 | partition 1,574,899 um2; top 8,164,800 um2, 10,000 x 816.48 um, listed (DR-12) | sign-off goals, run 78 |
+| nets across the output buffer banks at placement (west bank, centre, east bank) | reported | 49, 426, 50 (release 1.1: 51, 424, 50; release 1.0, banks at the centre: 255, 263, 265) | `scripts/band_crossing.tcl`, run 75's placement |
+| channels between partitions | <= 20 um | 20 um | `scripts/check_floorplan.tcl`, run 78 |
+| static IR drop | <= 1.5% per level | partition 0.073% (VDD); top 1.30% from the 20 south feed points | sign-off ir, runs 75 and 77 |
+| power on the sustained workload | reported | partition 12.46 mW; top with its partitions 75.96 mW (release 1.1: 76.09 mW) | sign-off power, runs 75 and 77 |
+| clock spread of the registers (slow / fast) | reported | partition 0.292 / 0.130 ns; top 0.449 / 0.184 ns with three gated groups and four registers delayed on purpose (release 1.1: 0.954 / 0.362 ns), partition clk pins 0.053 ns apart (slow) | `make clock-report`, run 78 |
+| cells outside the approved list | 0 | 0 in the final netlists of both levels, fillers, ties, diodes, clock and hold buffers included | `scripts/audit_cells.tcl`, run 78 |
+| scan shift through every chain, selects low | pass | pass at both levels | `scripts/scan_shift.py`, run 78 |
+| four-state run after reset | no unknown output | pass | `scripts/four_state.sh`, run 78 |
+| snapshot handshake and STATUS around short readout resets | pass | pass (fails on release 1.1's RTL) | `tb/snapshot_status.sh`, CI |
+| bench, coverage, mutants | pass | bench runs pass; lines and branches 100%; mutants 96.7% (top, 29 of 30: `withdrawn_q` held at 0 survives, listed in `runs/seventh_pass.rst`) and 96.7% (partition) | sign-off, run 78 |
+| sign-off | SIGNOFF PASS per level | partition SIGNOFF PASS; top SIGNOFF OPEN: every check passes, DRC and LVS included, and the outline goal is open (listed), so the release bars fail it on `goals` alone (releases 1.0 and 1.1 the same) | run 78 and release runs (c1171b0) |
 
 ## Release 1.0
 
@@ -119,6 +114,26 @@ pending list states, and is not signed off. Its setup slack at sign-off is +0.03
 +0.052 ns: thin, and recorded as such.
 
 
+## Release 1.2
+
+Release 1.2 is commit c1171b0, RTL revision 2 on run 77's databases (built from an empty build folder on a
+new machine, each stage from the commit that last changed its inputs, 8 threads). On it:
+
+1. `make NUM_THREADS=8 SIGNOFF_JOBS=2 signoff` in the checkout that built run 77 (run 78), which rebuilt
+   nothing: partition SIGNOFF PASS, top SIGNOFF OPEN (the outline goal), every project step passed
+   ("signoff: every step passed", exit 0).
+2. `make NUM_THREADS=4 ABSTRACT_SOURCE=9_final handoff` in a clean clone of c1171b0 reading the same build
+   folder: the 24 views of both levels and their index (`build/handoff/index.csv`, commit c1171b0, clean).
+3. `signoff run signoff/NAME.toml --release --out build/release/NAME` on each level: `eoc_partition`
+   SIGNOFF PASS; `eoc_top` SIGNOFF FAIL on `goals` alone (the outline, DR-12), since the release bars
+   allow no open item; its DRC, LVS, slack and record passed.
+
+The top is therefore released with its outline goal and the top strip's utilization open, as the
+pending list states, and is not signed off. The build folder was empty when run 75 began; the top's ECO
+rounds ran three times there (runs 75 to 77), every other stage once. A `make signoff` from an empty
+build folder in a fresh clone of c1171b0 (run 79) was still running when this was written and is not
+recorded.
+
 ## Running it
 
 Required tools: the machine's `signoff` command (the project's sign-off), Yosys with `read_slang`,
@@ -132,10 +147,9 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/eoc_top.toml --only lock,design,bench,coverage,mutants`, places the
 partition and checks it (`scripts/check_placed.sh`, `scripts/check_floorplan.tcl`), runs
 `signoff run --early` on the placed partition and the synthesized top, and runs the reset injection
-bench and the partition stream check. From an empty build folder it took 20.5 minutes from a fresh clone
-with an empty HOME at commit 94beaed (20.8 minutes at bc590e3 and 20.0 minutes at 27d2d8a; 20.9 minutes at
-5bd9faa and 20.0 minutes at release 1.0's commit fa2c026, before the partition stream check; runs shared
-the machine each time). These are partial runs: the design counts as signed off
+bench, the snapshot and `STATUS` bench and the partition stream check. From an empty build folder it took
+23.8 minutes from a fresh clone with an empty HOME at release 1.2's commit c1171b0, beside sign-off runs
+(20.5 minutes at 94beaed and 20.0 minutes at release 1.0's commit fa2c026, before the snapshot bench). These are partial runs: the design counts as signed off
 only when a full `signoff run` of each level ends in SIGNOFF PASS and the project's own scripts pass.
 
 Other targets:
@@ -155,12 +169,13 @@ Other targets:
 | `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/`, with a generated index (`index.csv`) |
 | `make pin-orders` | the north and south pin order files `doc/pins/*.csv` from the routed top |
 | `make cell-breakdown` | `scripts/cell_breakdown.tcl`: placed instances of each level by class |
-| `make abstract-distance` | the top timed flat and against the partition's views, worst slack per path class |
-| `make flat-timing` | `scripts/flat_timing.tcl`: the top with the partitions' netlists and SPEF, each mode and corner |
+| `make abstract-distance` | the top timed flat and against the partition's views, worst setup and hold slack per path class in four sessions |
+| `make flat-timing` | `scripts/flat_timing.tcl`: the top with the partitions' netlists and SPEF, setup and hold in each mode and corner |
 | `make clock-report` | `scripts/clock_report.tcl`: skew and insertion delay of each level |
 | `make partition-scan-shift` | shift simulation through every chain, with every column select low |
 | `make four-state` | four-state Icarus run of the top RTL: no unknown output after reset |
 | `make reset-injection` | Icarus run that forces unknown and mixed bits into both handshakes after resets |
+| `make snapshot-status` | `tb/snapshot_status.sh`: Icarus bench of the snapshot handshake and `STATUS` around short readout resets |
 | `make pictures` | pictures of the routed levels |
 | `make partition-stream` | `eoc_partition` alone against the partition stream rules of the interface specification (`tb_partition/`), with a built-in copy holding bank 0's `read_data_q[28]` at 1 that must fail |
 | `make band-crossing` | `scripts/band_crossing.tcl`: nets with pins on both sides of a cut through each output buffer bank and between them, by group (`BAND_ODB`, default the placed top) |
